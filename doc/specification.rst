@@ -172,8 +172,8 @@ event has been handed to the search (the swap below).
 
 Ingest numbers the tracks of an event in arrival order from 0. When both streams deliver a track in the
 same cycle, the track of stream A gets the lower number. Null words get no number. The first 256 tracks
-are stored and the rest are dropped and counted in ``DROPPED``. The track count of the half is the
-number stored.
+are stored and the rest are dropped and counted in ``DROPPED``, which saturates at 0xFFFFFFFF (release
+1.0.1 wrapped it). The track count of the half is the number stored.
 
 For each stored track, with the half's configuration:
 
@@ -218,7 +218,7 @@ This is the half-open test ``-h <= z0 - z_seed < h`` with ``z_seed`` at the cent
 exactly bins ``s-3`` to ``s+3``.
 
 The first 64 compatible tracks in slot order are accepted. If more than 64 are compatible, ``SPLIT``
-counts one for this seed. The other compatible tracks keep their votes, so the same vertex can be found again by a
+counts one for this seed, up to 0xFFFFFFFF, where it holds (release 1.0.1 wrapped it). The other compatible tracks keep their votes, so the same vertex can be found again by a
 later seed. If no track is compatible, the event ends with no vertex from this seed.
 
 Fit
@@ -313,25 +313,18 @@ Units
 
    * - unit
      - function
-     - estimate (cells)
    * - ingest and vote
      - two stream ports, numbering, store writes, vote read-modify-write into the fill copy
-     - 5,000
    * - lanes and compaction
      - eight lane readers with the window test, acceptance, used flags, compaction onto the fit lanes
-     - 9,000
    * - peak search and removal
      - weighted three-bin peak over 256 bins, seed register, removal of accepted votes
-     - 8,000
    * - fit lanes
      - ``FIT_LANES`` copies, each with the sine table and nine 48-bit accumulators
-     - 18,000
    * - solver
      - normalization, cofactors, determinant and three dividers
-     - 7,000
    * - APB, output and control
      - APB4 registers, configuration and status handshakes, event sequencer, output buffer
-     - 4,000
 
 Memories
 --------
@@ -423,6 +416,83 @@ copy of the histogram. The halves and the copies swap when all of these hold:
 
 At the swap the search starts on the half that was filled, with the configuration that the half took
 when its event began.
+
+Size plan
+=========
+
+The statement of work (section Function) estimates the block at about 51,000 standard cells and 24
+register files, and breaks the figure down by unit. The first synthesis of the full RTL came out
+far larger, at 92,978 cells (run 001). The plan that we sized the outline from is the synthesis of
+the frozen RTL in run 008, with ``FIT_LANES`` = 2, the smallest value that meets the cycle budget.
+Its flat netlist has 72,754 logic cells (buffers and tie cells aside), and at 48% starting
+utilization it gives the die of 215.892 x 143.910 um derived under Floorplan and power grid.
+
+The plan's figures by unit come from a second, hierarchical synthesis of the same RTL in run 008.
+Without optimization across module boundaries it maps 87,434 logic cells, so its units add up to
+more than the flat netlist, and it leaves out buffers and tie cells.
+
+The measured figures are the standard cells of the final database of run 018 (release 1.0.1),
+counted by ``make report-cells``. Registers, clock gates and register files belong to the unit whose
+instance-name prefix they carry (``u_core.u_front_end.`` for ingest and vote, for example). Every
+other logic cell belongs to the unit of the nearest of these cells, counted in steps along signal
+nets through logic cells and hold buffers. When several units are equally near, the cell goes to the
+one that most of its nets lead to, and a remaining tie goes to the unit listed first. Repair buffers
+are therefore counted in their unit. Clock-tree cells (the tree's dummy loads among them), hold
+buffers and tie cells have rows of their own, and a cell that reaches no unit is counted in a row of
+its own (none in run 018). The units follow the RTL hierarchy as in run 008. The event sequencer, the histogram and
+the track store count with ingest and vote, and the loop control with lanes and compaction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - statement of work (cells)
+     - plan, run 008 (logic cells, hierarchical)
+     - measured, run 018 (cells)
+   * - ingest and vote, with the histogram, track store and event sequencer
+     - 5,000
+     - 12,260
+     - 13,164
+   * - lanes and compaction, with the loop control
+     - 9,000
+     - 6,102
+     - 5,240
+   * - peak search and removal
+     - 8,000
+     - 17,082
+     - 13,407
+   * - fit lanes (``FIT_LANES`` = 2)
+     - 18,000
+     - 30,002
+     - 24,752
+   * - solver
+     - 7,000
+     - 17,918
+     - 16,076
+   * - APB, output and control
+     - 4,000
+     - 4,070
+     - 3,901
+   * - clock tree
+     - \-
+     - \-
+     - 1,401
+   * - hold buffers
+     - \-
+     - \-
+     - 1,869
+   * - tie cells
+     - \-
+     - \-
+     - 66
+   * - total
+     - 51,000
+     - 87,434 (72,754 flat)
+     - 79,876
+
+The table counts standard cells only. The 24 register files and the 5,275 taps and 423,710 fillers of
+run 018 are left out. The solver, ingest and vote, the fit lanes and the peak search and removal are
+each 5,400 to 9,100 cells over the statement of work, and the other two units are under it.
 
 Floorplan and power grid
 ========================

@@ -80,6 +80,17 @@ report-hold:
 	  DB=$(db) $(SKEW_ENV) $(CHECK_OPENROAD) scripts/hold_classes.tcl 2>&1 | tee $(CHECKS_DIR)/hold_$(basename $(notdir $(db))).log | grep -A7 "^hold_classes:"; \
 	  grep -q "^hold_classes: done" $(CHECKS_DIR)/hold_$(basename $(notdir $(db))).log;)
 
+# CELLS BY UNIT
+# Every cell of the final database in the row of its unit or kind. The
+# database is not a prerequisite, so this never starts a build.
+CELLS_DB ?= $(BUILD)/6_final.odb
+
+.PHONY: report-cells
+report-cells:
+	@mkdir -p $(CHECKS_DIR)
+	@DB=$(CELLS_DB) $(CHECK_OPENROAD) scripts/cells_by_unit.tcl 2>&1 | tee $(CHECKS_DIR)/cells_by_unit.log | sed -n '/^cells_by_unit:/,$$p'; \
+	  grep -q "^cells_by_unit: done" $(CHECKS_DIR)/cells_by_unit.log
+
 # NEGATIVE TESTS
 # Every case in tests/cases is a bad input for one check, named after the
 # check. The check must stop on it with its own FAIL line.

@@ -170,6 +170,7 @@ its Python module in `$PYTHON_EXE`, Python 3, GNU make and tclsh.
 | `make signoff` | every stage to the views, then `signoff run` and the project's own checks, each even when an earlier one fails; non-zero if any failed |
 | `make check-views`, `make check-figures` | the views' read-back, and the figures of the targets table that the sign-off does not print |
 | `make report-hold` | hold endpoints and hold buffers by class before and after the tree stage's repair |
+| `make report-cells` | cells of the final database by unit and kind, the measured column of the specification's size plan |
 | `make unit` | the unit benches of the APB block, front end, loop, and fit lane and solver |
 | `make images` | the pictures in `runs/img/` |
 | `python3 tools/gen_cases.py` | regenerates the bench cases in `tests/cases/` from the reference model |
