@@ -88,3 +88,10 @@ reason = "bits 5:0 of the track word are ignored, and the vote's weight is weigh
 what = "unread_input"
 names = ["apb_pwdata[31]"]
 reason = "no register field holds bit 31: the highest written bit is bit 30, the top of weight[4i+3] in WEIGHTi (interface description, Registers)"
+
+# VOTES AT THE SWAP
+# The bench reads the ports alone, so it also holds in mutant runs, where the
+# design is flattened and its internal names are gone.
+[[extra_bench]]
+top = "vote_swap_tb"
+files = ["tb/vote_swap_tb.sv"]
