@@ -166,6 +166,7 @@ ci-flow: check-floorplan check-floorplan-fails
 
 # CLOCK TREE, ROUTING AND FINISH
 include flow/backend.mk
+include flow/eco.mk
 
 # MODEL, CASES, BENCH AND SIGN-OFF
 include flow/checks.mk
@@ -218,6 +219,7 @@ check-power-sources: $(BUILD)/2_2_grid.odb
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
 	scripts/signoff.sh || status=1; \
 	exit $$status
 

@@ -14,8 +14,11 @@ the constraints and does not change when the layout is built again.
 Hand-off views
 ==============
 
-``make views`` writes every view of the final database into ``build/vertex_finder/views/``. Nothing of
-this folder is committed.
+Release 1.1 is the one to integrate. Its layout is the routed database of release 1.0.1 with the
+change of release 1.1 put in as an ECO (see Release 1.1 below). ``make eco-views`` writes every view
+of the ECO's final database into ``build/vertex_finder_eco/views/``, and ``make views`` writes those of
+release 1.0.1 into ``build/vertex_finder/views/``. The two sets have the same files, outline, pins and
+constraints. Nothing of either folder is committed.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +64,21 @@ voltage map at the corner's voltage (0.63 V at SS, 0.7 V at TT, 0.77 V at FF).
 The SDC files are written back by OpenSTA from the block's constraints, in ps and fF. The port budgets
 in them name a register clock pin as ``-reference_pin`` (see Port budgets), so they apply to this
 netlist only. They keep the block's own port drive and loads for timing the block alone.
+
+Release 1.1
+===========
+
+Release 1.1 changes three registers and nothing else at the ports (interface description,
+Registers). ``DROPPED`` and ``SPLIT`` hold at 0xFFFFFFFF once they get there, until the next core
+reset, where release 1.0.1 wrapped them. ``EVENTS`` still wraps. ``ID`` reads 0x56545802, where
+release 1.0.1 read 0x56545801, so that software can tell the two apart.
+
+The layout is that of release 1.0.1 with the new logic placed in the gaps near the counters and the
+APB read data, and the logic that the change made dead removed. Outline, pins, pin order, the clock
+tree, the power grid and the place of every other cell are those of release 1.0.1, as the sign-off's
+``frozen`` check holds them. The router moved some wires beside the new ones, clock wires among them,
+so the timing views of the two releases differ by a few picoseconds. The figures are in the table at
+the end.
 
 Outline and pins
 ================

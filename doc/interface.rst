@@ -182,8 +182,8 @@ changes nothing, and a refused read returns 0. ``apb_pstrb`` selects the bytes w
    * - 0x000
      - ``ID``
      - RO
-     - 31:0 0x56545801
-     - 0x56545801
+     - 31:0 0x56545802 (release 1.0.1: 0x56545801)
+     - 0x56545802
    * - 0x004
      - ``COMMIT``
      - RW
@@ -260,6 +260,13 @@ was running, until the next commit. The counters from 0x040 are the core's, copi
 to the APB side after every event. An event counts as completed when its last vertex word (or its null
 word) has moved on the vertex stream. The counters return to 0 on a core reset, and the copy on the APB
 side changes after the next event. An APB reset sets the APB side's copy to 0 until the next event.
+
+``EVENTS`` wraps from 0xFFFFFFFF to 0, so that software can take differences of it. ``DROPPED`` and
+``SPLIT`` saturate. Each holds at 0xFFFFFFFF once it gets there, until the next core reset, and an
+increment that would pass 0xFFFFFFFF leaves it at 0xFFFFFFFF. ``DROPPED`` can count two tracks in one
+cycle (one from each stream), so at 0xFFFFFFFE two drops in one cycle also give 0xFFFFFFFF. Release
+1.0.1 wrapped all three counters, so a counter that had overflowed read as a small number there. The
+``ID`` value tells the two layouts apart.
 
 Where requests meet
 ===================

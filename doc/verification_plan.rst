@@ -459,6 +459,35 @@ its own log in ``build/unit``, and fails if any of them fails. CI runs it as the
 Sign-off judges only the top-level testbench. All four passed in ``make unit`` on the RTL of commit
 ``664c1bc``.
 
+Release 1.1
+===========
+
+Release 1.1 makes ``DROPPED`` and ``SPLIT`` saturate and changes ``ID`` (interface description,
+Registers). The RTL and every test change of the release are patches in ``eco/``, which ``make
+eco-source`` applies to a copy of ``rtl/``, ``tb/``, ``model/``, ``tools/`` and ``tests/`` in
+``build/vertex_finder_eco/source/``. The files of release 1.0.1 stay as they are, and its bench still
+runs on its own RTL.
+
+- The model in the copy gives the 1.1 counters and ``ID``. ``model/test_vertex_model.py`` gains
+  ``CounterLimits``, which fails on the 1.0.1 model.
+- The cases that read ``ID`` (``config_changes`` and ``reset_apb``) are generated again in the copy,
+  and ``tools/gen_cases.py --check`` passes there.
+- The top-level testbench takes its case folder from ``+cases=DIR``, so the twelve runs of
+  ``eco/design.json`` read the copy's cases. The bench is otherwise unchanged, and it still runs on
+  both netlists in the gate-level check.
+- The APB unit bench in the copy expects the new ``ID``.
+
+A counter cannot be driven to 2^32 in simulation. ``tb/counter_limits_tb.sv`` (added by the patch)
+writes the core's counter registers near the top at a quiet cycle and then lets traffic at the ports
+take them across it. It checks ``ID``, one drop to 0xFFFFFFFE, two drops in one cycle at 0xFFFFFFFE
+(which must give 0xFFFFFFFF), two splits across the top of ``SPLIT``, both counters holding through
+more drops and splits, ``EVENTS`` wrapping, the APB side's copies after an APB reset, and a core
+reset clearing the counters. Every check is an APB read. Because it writes into the RTL's registers,
+it cannot run on a netlist or in the sign-off's mutant runs, where the design is flattened and those
+names are gone. ``make check-eco-counters`` runs it on the patched RTL with Verilator, and ``make
+check-eco-counters-fails`` runs it on the RTL of release 1.0.1, where it must fail. It does, with
+nine errors, the first of them ``ID reads 56545801, expected 56545802``. Both run in CI.
+
 Findings without a bench case
 =============================
 
@@ -473,10 +502,12 @@ Mutants without a test
 
 In ``signoff run signoff/vertex_finder.toml --only lock,design,bench,coverage,mutants --out
 build/signoff/tb4``, 30 of 30 mutants of the full draw and 15 of 20 of the control draw were caught
-(75 %, limit 70 %). The five survivors below change nothing that the specification or the interface
-description defines, so no test from them can tell a mutant from the RTL. Mutant 100 was counted
-caught in the run before, but only because the earlier stream B check failed on a legal hold, so it is
-listed here again. Steps are those of the
+(75 %, limit 70 %). Mutant 100 was counted caught in the run before, but only because the earlier
+stream B check failed on a legal hold, so it is listed here again. It now has a test of its own,
+given in its row, and ``signoff run signoff/vertex_finder.toml --only mutants`` with it catches 16
+of 20 of the control draw (80 %), as it does on the RTL of release 1.1. The other four survivors below
+change nothing that the specification or the interface description defines, so no test from them can
+tell a mutant from the RTL. Steps are those of the
 unit concerned, and an edge is the rising edge of ``clk`` that ends the cycle named.
 
 .. list-table::
@@ -495,13 +526,17 @@ unit concerned, and an edge is the rising edge of ``clk`` that ends the cycle na
        reset the extra reads address word 0, which the clear has already written during the reset
    * - ``histogram``, the OR chain of ``vote_busy`` stuck at 0 after bank 6, so that only bank 7
        counts
-     - ``vote_busy`` covers the add stage of each bank, and the ingest pipeline covers every vote
-       before it. The mutant can therefore bring the swap one cycle early, while a vote of banks 0 to
-       6 is in its add stage. That vote carries its copy bit and writes at the edge after the swap.
-       ``search_start`` is registered and the peak search starts in the cycle after it, so the first
-       read of the new search copy comes one edge after that write. No other vote of the event is in
-       flight. The vertex words are the same and leave one cycle early, and no swap latency is
-       specified
+     - caught by ``tb/vote_swap_tb.sv``, an extra bench in both sign-off configurations. The mutant
+       brings the swap one cycle early, while a vote of banks 0 to 6 is in its add stage. The vertex
+       words do not change, but the first word of the next event is taken one cycle early. A vote is
+       read, added and written in the three cycles from the one in which it starts to wait at the
+       earliest, d cycles after its take. The swap needs a cycle in which the vote pipeline is empty,
+       and no word of the next event is taken before the swap. That word therefore comes at least
+       d + 4 cycles after the last vote of the event before. The bench finds d (2) from the stream B
+       hold of a clashing pair at the start of each event and checks the bound at four event
+       boundaries. The RTL meets it exactly, and the mutant misses it by one cycle at the three
+       boundaries whose last vote is in banks 0 to 6. Extra benches do not count at a release
+       (``--release``), where this mutant survives again
    * - ``vertex_loop``, ``state == SEARCH`` in ``pass_start`` stuck at 1
      - ``peak_done`` is high only in step 39 of a search, and a search is started only by
        ``peak_start``, whose two terms move the state to ``SEARCH`` at the same edge. The state

@@ -26,11 +26,17 @@ route: $(BUILD)/5_route.odb
 
 # ECO
 # Threshold swaps on the routed database, timed on its extracted wires. The
-# second session applies them to the routed database as it was read.
+# second session applies them to the routed database as it was read. A
+# release ECO (flow/eco.mk) writes its own routed database in its folder and
+# sets RELEASE_ECO, and the stages from the finish on are then run on it.
+ifeq ($(RELEASE_ECO),)
 $(eval $(call stamp,eco,$(BUILD)/5_route.odb flow/eco.tcl $(STAGE_COMMON),$(THREADS)))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 	$(call run_stage,flow/eco.tcl,5_3_eco)
 	$(call run_stage,flow/eco.tcl,5_3_eco_apply,ECO_APPLY=1)
+else
+$(BUILD)/5_3_eco.odb: ;
+endif
 
 .PHONY: eco
 eco: $(BUILD)/5_3_eco.odb

@@ -5,50 +5,34 @@ cd "$(dirname "$0")/.."
 
 logs=build/ci
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
+source scripts/steps.sh
 
 # STEPS
 # Each step is a name and a command. The sign-off of the function and the flow
 # run side by side, since they share nothing but the sources.
-run_step() {
-  local name=$1
-  shift
-  if "$@" > "$logs/$name.log" 2>&1; then
-    echo "PASS $name"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name (log: $logs/$name.log)"
-    tail -n 20 "$logs/$name.log" | sed 's/^/    /'
-    failed=$((failed + 1))
-    failures+=("$name")
-  fi
-}
-
 run_step model python3 -m unittest discover -s model -p 'test_*.py'
 run_step cases python3 tools/gen_cases.py --check
 run_step sine-table python3 tools/gen_sine_table.py --check
 
-( signoff run signoff/vertex_finder.toml --only lock,design,bench,coverage,mutants -j 4 \
-    --out build/signoff/ci-function > "$logs/function.log" 2>&1
-  echo $? > "$logs/function.status" ) &
-function_job=$!
+start_step function signoff run signoff/vertex_finder.toml --only lock,design,bench,coverage,mutants -j 4 \
+  --out build/signoff/ci-function
+
+# The 1.1 ECO's patched sources, with its model, cases and benches.
+run_step eco-source make eco-source
+start_step eco-function signoff run signoff/vertex_finder_eco.toml --only lock,design,bench -j 2 \
+  --out build/signoff/ci-eco
+run_step eco-model bash -c 'cd build/vertex_finder_eco/source && python3 -m unittest discover -s model -p "test_*.py"'
+run_step eco-cases bash -c 'cd build/vertex_finder_eco/source && python3 tools/gen_cases.py --check'
+run_step eco-counters make check-eco-counters
+run_step eco-counters-fails make check-eco-counters-fails
 
 run_step flow make ci-flow
 run_step early signoff run signoff/vertex_finder.toml --early build/vertex_finder/3_1_placed.odb \
   --out build/signoff/ci-early
 run_step unit make unit
 
-wait "$function_job"
-if [ "$(cat "$logs/function.status" 2>/dev/null)" = 0 ]; then
-  echo "PASS function"
-  passed=$((passed + 1))
-else
-  echo "FAIL function (log: $logs/function.log)"
-  tail -n 30 "$logs/function.log" | sed 's/^/    /'
-  failed=$((failed + 1))
-fi
+finish_step function
+finish_step eco-function
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
