@@ -2,6 +2,13 @@
 
 module four_state_reset_tb;
 
+  // ID of the release under test, 0x56545801 unless +id=HEX is given
+  logic [31:0] id_value = 32'h5654_5801;
+
+  initial begin
+    void'($value$plusargs("id=%h", id_value));
+  end
+
   // CLOCKS
   localparam realtime CORE_HALF = 0.594;
   localparam realtime APB_HALF  = 5.0;
@@ -196,7 +203,7 @@ module four_state_reset_tb;
     apb_checked = 1'b1;
     phase = "after both resets";
 
-    apb_read(12'h000, 32'h5654_5801, 20);
+    apb_read(12'h000, id_value, 20);
     apb_read(12'h100, 32'h0000_0000, 20);
     wait_ready(LIMIT);
     empty_event(LIMIT);
@@ -224,7 +231,7 @@ module four_state_reset_tb;
     repeat (3) @(posedge apb_pclk);
     #2.2;
     apb_presetn = 1'b1;
-    apb_read(12'h000, 32'h5654_5801, 20);
+    apb_read(12'h000, id_value, 20);
     empty_event(LIMIT);
 
     $display("RESET_X PASS %0d core samples, %0d APB samples, %0.1f ns", core_samples, apb_samples, $realtime);

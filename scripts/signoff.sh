@@ -45,7 +45,7 @@ for file in $(sed -n 's|^+++ b/\(rtl/.*\.sv\)$|\1|p' eco/vertex_finder_1.1_*.pat
   patched+=(--replace "$eco/source/$file")
 done
 run_step eco-scan eco_make check-scan SCAN_DB=$eco/6_final.odb
-run_step eco-reset-x timeout 900 scripts/four_state_reset_sim --work $eco/checks/reset_x "${patched[@]}"
+run_step eco-reset-x timeout 900 scripts/four_state_reset_sim --work $eco/checks/reset_x --id 56545802 "${patched[@]}"
 run_step eco-slvt eco_make check-slvt SLVT_DB=$eco/6_final.odb
 run_step eco-skew eco_make check-skew SKEW_DB=$eco/6_final.odb \
   SPEF_SLOW=$eco/6_final_slow.spef SPEF_FAST=$eco/6_final_fast.spef
