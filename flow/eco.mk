@@ -141,6 +141,16 @@ check-eco-counters-fails: $(ECO_SOURCE)/patched
 	fi
 	@grep -m 3 "^ERROR" $(ECO_BUILD)/checks/counters_frozen/run.log
 
+# PICTURE
+# Where the ECO's cells went, for runs/img/, where the picture is committed.
+.PHONY: eco-image
+eco-image: eco-final
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(ECO_ENV) $(OPENROAD) flow/eco_picture.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_picture.log
+	klayout -b -r flow/image.py -rd boxes=$(ECO_BUILD)/reports/eco_cells.boxes \
+	    -rd image=$(ECO_BUILD)/reports/eco_cells.png -rd width=$(IMAGE_WIDTH)
+	cp $(ECO_BUILD)/reports/eco_cells.png $(PICTURE_DIR)/eco_cells.png
+
 # FINISH AND VIEWS
 # The frozen design's rules, run in the ECO's folder from its routed database.
 .PHONY: eco-route eco-final eco-views

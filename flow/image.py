@@ -10,6 +10,7 @@ STYLE = [
     ("CORRIDOR", 0xffb300),
     ("KEEPOUT", 0x8e24aa),
     ("PIN", 0xffeb3b),
+    ("ECO", 0x00e5ff),
 ]
 
 # The boxes come from flow/image.tcl, and boxes, image and width from -rd.

@@ -3,8 +3,11 @@ Pictures
 
 The pictures of the run records are generated from a build by make and committed here with their
 generators. After a new build the targets below are run again, and each picture then shows that
-build. Every picture in this folder except ``placement.png`` comes from the release build
-of run 017. ``make images`` on the build of run 018 wrote the same files, byte for byte.
+build. ``routed.png``, ``routed_detail.png`` and ``eco_cells.png`` show the final database of
+release 1.1, written by ``make image BUILD=build/vertex_finder_eco RELEASE_ECO=1`` and ``make
+eco-image`` on the ECO build of run 020 (attempt d), which has the same final database as run 022.
+``clock_tree.png`` and ``congestion.png`` come from the release build of run 017, and ``make
+images`` on the build of run 018 wrote the same files, byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +41,12 @@ of run 017. ``make images`` on the build of run 018 wrote the same files, byte f
      - ``flow/picture.tcl``, ``flow/picture.py``
      - global-route database
      - usage against capacity of each gcell pair on M2 to M7, in tenths, white above capacity
+   * - ``eco_cells.png``
+     - ``make eco-image``
+     - ``flow/eco_picture.tcl``, ``flow/image.py``
+     - the ECO's final database and its record of changes
+     - the cells that the ECO of release 1.1 added (cyan, each drawn 1 um square), register files,
+       keep-out and corridor
    * - ``placement.png``
      - ``make place``
      - ``flow/image.tcl``, ``flow/image.py``
