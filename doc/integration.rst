@@ -350,77 +350,96 @@ their power, the drop that follows from it and the timing of paths that touch th
 Measured figures
 ================
 
-Every figure below comes from the build of release 1.0.1 (run 018, commit ``9f84d85``) and its
-sign-off.
-Rows marked as estimates rest on the register files' typical-corner views.
+Every figure below comes from the build of release 1.1 (run 022) and its sign-off, with release
+1.0.1's (run 018) beside it where they differ. Rows marked as estimates rest on the register files'
+typical-corner views.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - release 1.1
+     - release 1.0.1
      - source
    * - mean insertion delay of ``clk`` at the registers
-     - 303.4 ps at SS, 226.5 ps at TT, 185.7 ps at FF
+     - 303.9 ps at SS, 227.0 ps at TT, 186.2 ps at FF
+     - 303.4, 226.5 and 185.7 ps
      - sign-off, clocks
    * - mean insertion delay of ``apb_pclk`` at the registers
-     - 207.8 ps at SS, 152.0 ps at TT, 121.8 ps at FF
+     - 208.5 ps at SS, 152.4 ps at TT, 122.2 ps at FF
+     - 207.8, 152.0 and 121.8 ps
      - sign-off, clocks
    * - ``clk`` insertion range and skew at the registers
-     - skew 48.4 ps at SS and 47.6 ps at FF, range 283.1 to 331.5 ps at SS
+     - skew 49.6 ps at SS and 48.8 ps at FF, range 283.5 to 333.0 ps at SS
+     - 48.4 and 47.6 ps, range 283.1 to 331.5 ps
      - ``make check-skew`` on the extracted wires
    * - register files' clock advance
-     - 51.8 to 77.7 ps at FF
+     - 51.6 to 78.3 ps at FF
+     - 51.8 to 77.7 ps
      - ``make check-skew``
    * - clock-pin slew at TT
-     - 29.7 ps at most
+     - 30.2 ps at most
+     - 29.7 ps
      - sign-off, clocks
    * - sign-off
-     - SIGNOFF PASS, 29 checks passed, and the same with ``--release``
+     - SIGNOFF PASS, and the same with ``--release``
+     - the same
      - ``signoff run``
    * - setup slack, functional mode
-     - +24.8 ps at SS
+     - +24.9 ps at SS
+     - +24.8 ps
      - sign-off, slack
    * - hold slack, functional mode
-     - +1.1 ps at FF
+     - +4.4 ps at FF
+     - +1.1 ps
      - sign-off, slack
    * - static IR drop
      - VDD 1.87%, VSS 1.93% of 0.7 V (estimate)
+     - the same
      - sign-off, ir
    * - drop left to the chip up to the strap ends
      - VDD 1.13%, VSS 1.07% (estimate)
+     - the same
      - 3% less the row above
    * - block current
+     - not read from this build
      - 229 mA on each net (estimate)
      - sign-off, ir current map
    * - current per strap end
+     - not read from this build
      - 0.97 mA mean, 1.77 mA at most on VDD and 1.70 mA on VSS (estimate)
      - sign-off, ir current map
    * - power at TT on the workload
      - 160.2 mW, of which 147.0 mW in the register files (estimate)
+     - the same
      - sign-off, power
    * - SLVT share of the standard cells
+     - 9.19%
      - 9.19%
      - ``make check-slvt``
    * - scan chains
      - 9,320 flops; core chains of 1,072 or 1,073 flops, APB chain of 738
+     - the same
      - ``make check-scan``
    * - chains that invert
      - 1, 2, 3, 5, 6 and 7
+     - the same
      - ``make check-scan``
    * - pin spans
      - track A y 74.0 to 140.8 um, track B y 63.6 to 69.9 um, vertex stream y 68.7 to 75.1 um, APB x 108.0
        to 116.6 um, scan and test x 3.1 to 107.9 um, ``clk`` x 112.9 um, ``rst_n`` x 107.9 um
-     - the abstract of the run 018 database
+     - the same (``frozen``)
+     - the abstract
 
 Rebuilding the views
 ====================
 
-The views are rebuilt from a checkout with ``make final`` and then ``make views``. Each view that a tool
+The views of release 1.1 are rebuilt from a checkout with ``make eco-views``, which builds release
+1.0.1's database first, and those of release 1.0.1 with ``make final`` and then ``make views``. Each view that a tool
 writes is a stage of its own in ``flow/views.tcl``, and it runs again only when the content of its
 inputs changes. ``make check-views`` reads every view back with the tool that the chip uses for it and
 ends with one verdict line. ``make check-top-layer`` reads the GDS and the abstract of the views
-folder and fails on any shape above M7. ``make signoff`` runs both.
+folder and fails on any shape above M7. ``make signoff`` runs both on the views of each release.
 
 .. list-table::
    :header-rows: 1
@@ -468,19 +487,20 @@ Open items
 - The register files are ``fakeregfile`` models with a LEF, a typical-corner Liberty view and no layout.
   They are empty cells in the GDS, so the chip must bring their layout, and every figure that rests on
   their views is an estimate.
-- DRC was run by the sign-off on a sample of the die, 66 of 330 windows of 10 um a run. 34 draws in
-  all were clean and reached 305 windows. The 25 others, mostly over and between the register files
-  at the north and south edges, were never drawn, so the whole die has not been shown clean.
+- DRC was run by the sign-off on a sample of the die, 66 of 330 windows of 10 um a run. On release 1.0.1's
+  GDS, 68 draws in all were clean and reached 314 windows. The 16 others, 15 of them over and between
+  the register files at the north and south edges and one the keep-out's, were in no draw, so the
+  whole die has not been shown clean. On release 1.1's GDS, the sign-off's
+  own sample and seeds 1 to 3 were clean and reached 18 of the 29 windows that hold the ECO's cells.
 - The width of the monitor corridor and the choice of M4 and M6 are the project's, and have not been
   agreed with the chip.
-- The ECO stage swaps threshold flavours only. A miss that needs a new cell on the routed database
-  (a hold or slew buffer, or a clock split) is listed by the stage and left to sign-off, because the
-  ECO route of such a cell has not been shown to finish (run 014).
-- Five control mutants are not caught by the testbench. The verification plan, section Mutants without
-  a test, shows why each is equivalent at the ports.
-- Hold at FF inside the block is met by 1.1 ps, on a repair margin of 10 ps that rests on the drift
-  measured in one run (run 015). Flat timing at the chip can show a hold miss inside the block that
-  the block alone does not, and the views have not been timed at a top level here.
-- Of the 1,869 hold buffers, 1,256 sit on functional data inputs. They come from the spread between
+- Four control mutants are not caught by the top-level testbench alone, and three with the extra
+  benches. The verification plan, section Mutants without a test, shows why each of the three is
+  equivalent at the ports.
+- Hold at FF inside the block is met by 4.4 ps in release 1.1 (1.1 ps in release 1.0.1). The ECO
+  repaired hold to 5 ps, because its router moved untouched clock wires by up to 2.3 ps (run 020).
+  Flat timing at the chip can show a hold miss inside the block that the block alone does not, and
+  the views have not been timed at a top level here.
+- Of release 1.0.1's 1,869 hold buffers, 1,256 sit on functional data inputs. They come from the spread between
   the leaves of one clock tree (about 40 ps at SS), which the tree settings that were tried did not
   reduce (run 015).

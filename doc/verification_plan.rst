@@ -488,6 +488,12 @@ names are gone. ``make check-eco-counters`` runs it on the patched RTL with Veri
 check-eco-counters-fails`` runs it on the RTL of release 1.0.1, where it must fail. It does, with
 nine errors, the first of them ``ID reads 56545801, expected 56545802``. Both run in CI.
 
+The sign-off of the ECO configuration (``signoff/vertex_finder_eco.toml``, run 022) runs the twelve
+runs of the copy's top-level bench on the patched RTL and on both netlists, and draws its mutants and
+measures coverage from the patched RTL with ``tb/vote_swap_tb.sv`` as an extra bench. Its figures are
+given in run 022. The four-state reset check runs on the patched files with the new ``ID``
+(``--id 56545802``).
+
 Findings without a bench case
 =============================
 
@@ -505,7 +511,7 @@ build/signoff/tb4``, 30 of 30 mutants of the full draw and 15 of 20 of the contr
 (75 %, limit 70 %). Mutant 100 was counted caught in the run before, but only because the earlier
 stream B check failed on a legal hold, so it is listed here again. It now has a test of its own,
 given in its row, and ``signoff run signoff/vertex_finder.toml --only mutants`` with it catches 16
-of 20 of the control draw (80 %), as it does on the RTL of release 1.1. The other four survivors below
+of 20 of the control draw (80 %), and 17 of 20 on the RTL of release 1.1 (run 022). The other four survivors below
 change nothing that the specification or the interface description defines, so no test from them can
 tell a mutant from the RTL. Steps are those of the
 unit concerned, and an edge is the rising edge of ``clk`` that ends the cycle named.

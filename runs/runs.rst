@@ -171,3 +171,27 @@ register files. Routing overflow and DRC come with the routing stages.
      - 
      - 0 in every draw; 305 of 330 windows checked at least once
      - 
+   * - 020 ECO of release 1.1
+     - functional ECO on run 018's routed database, in a working copy: a1 stopped on DRT-1231; a2 routed with hold -1.5 ps at FF; b stopped on DPL-0036; c routed, but ``equiv`` found 22 ``SPLIT`` registers different; d, with every decision proved, routed and passed every check but the first ``nets_rerouted`` bound
+     - +24.9 (sign-off, extracted, SS, d)
+     - 0
+     - +4.4 (sign-off, FF, d)
+     - 0
+     - 0 on the sampled windows, 0 router markers
+     - 11,092.6 (sign-off's cell area, d)
+   * - 021 more DRC draws
+     - ``signoff run --only drc`` with seeds 34 to 67 on the GDS of release 1.0.1
+     - 
+     - 
+     - 
+     - 
+     - 0 in every draw; 314 of 330 windows checked at least once in 68 draws
+     - 
+   * - 022 release 1.1 build
+     - ``make signoff`` and ``signoff run --release`` on both configurations from a clean clone of ``b8a0b4d``
+     - +24.9 (sign-off, extracted, SS; +24.8 in release 1.0.1)
+     - 0
+     - +4.4 (sign-off, FF; +1.1 in release 1.0.1)
+     - 0
+     - 0 on the sampled windows, 0 router markers
+     - 11,092.6 (sign-off's cell area; 11,085.6 in release 1.0.1)
