@@ -491,7 +491,7 @@ Open items
   GDS, 68 draws in all were clean and reached 314 windows. The 16 others, 15 of them over and between
   the register files at the north and south edges and one the keep-out's, were in no draw, so the
   whole die has not been shown clean. On release 1.1's GDS, the sign-off's
-  own sample and seeds 1 to 3 were clean and reached 18 of the 29 windows that hold the ECO's cells.
+  own sample and seeds 1 to 7 were clean and reached 25 of the 29 windows that hold the ECO's cells.
 - The width of the monitor corridor and the choice of M4 and M6 are the project's, and have not been
   agreed with the chip.
 - Four control mutants are not caught by the top-level testbench alone, and three with the extra

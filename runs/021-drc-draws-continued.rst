@@ -73,7 +73,7 @@ Not done
 - The window count is the project's reading of the files that the command wrote, not a figure of
   the command.
 - The draws ran on release 1.0.1's GDS. The GDS of release 1.1 differs from it where the ECO placed
-  and routed its cells. On it, the sign-off's own sample and seeds 1 to 3 (``signoff run
+  and routed its cells. On it, the sign-off's own sample and seeds 1 to 7 (``signoff run
   signoff/vertex_finder_eco.toml --only drc --seed N``, on the ECO build of run 020 d, whose final
-  database equals run 022's) were clean and reached 18 of the 29 windows that hold the ECO's cells.
-  Windows 12, 53, 80, 99 to 102, 119, 120, 139 and 253 were not drawn.
+  database equals run 022's) were clean and reached 25 of the 29 windows that hold the ECO's cells.
+  Windows 12, 99, 102 and 139 were not drawn.

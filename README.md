@@ -195,7 +195,7 @@ Open:
   `67`, runs 019 and 021) were all clean and reached 314 of the 330 windows; the other 16, 15 of them
   over and between the register files at the north and south edges and one the keep-out's, were in
   none of the 68 draws, so the whole die has not been shown clean. On release 1.1's GDS, the
-  sign-off's own sample and seeds 1 to 3 were clean and reached 18 of the 29 windows that hold the
+  sign-off's own sample and seeds 1 to 7 were clean and reached 25 of the 29 windows that hold the
   ECO's cells. Some 63,000 markers a draw in 16 rules that stock blocks break too are
   counted and not judged by it
 - the register files have typical views only; their timing, power and IR figures are estimates
@@ -220,7 +220,7 @@ its Python module in `$PYTHON_EXE`, Python 3, GNU make and tclsh.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (12 min 33 s from a clean clone of `b8a0b4d` with an empty HOME, 13 steps passed): model checks, generated files, `signoff run --only lock,design,bench,coverage,mutants`, the 1.1 ECO's patched sources with their model, cases, `signoff run --only lock,design,bench` and the counter bench, the unit benches, the flow through placement with the floorplan check and its negative cases, and `signoff run --early` on the placed database |
+| `bash .ci/run` | the test command (9 min 46 s from a clean clone of `13c374d` with an empty HOME, 13 steps passed): model checks, generated files, `signoff run --only lock,design,bench,coverage,mutants`, the 1.1 ECO's patched sources with their model, cases, `signoff run --only lock,design,bench` and the counter bench, the unit benches, the flow through placement with the floorplan check and its negative cases, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan replacement, placement and repair |
 | `make final` | clock tree (with the chains stitched again by leaf), global and detailed route, ECO, fill and GDS |
 | `make views` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, SDC of both modes, the stack script and the manifest |
