@@ -7,7 +7,6 @@ ECO_BUILD  := build/$(DESIGN)_eco
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCHES := $(sort $(wildcard eco/$(DESIGN)_1.1_*.patch))
 ECO_TREES  := rtl tb model tools tests
-ECO_BASE_BUILD := build/$(DESIGN)
 BASE_STAMPS := $(STAMPS)
 STAMPS := $(ECO_BUILD)/stamps
 

@@ -24,6 +24,7 @@ set kinds {logic scan_flop other_register clock_gate hold_buffer clock_tree tie 
 set register_pattern {^(DFF|SDF|DHL|DLL)}
 set scan_pattern SDFH*
 set gate_pattern ICG*
+source [file join [file dirname [info script]] cell_kind.tcl]
 
 if {[catch {
     if {![info exists ::env(DB)] || ![file isfile $::env(DB)]} {
@@ -34,38 +35,14 @@ if {[catch {
     if {$block eq "NULL"} { error "$::env(DB) holds no block" }
 
     # KIND OF EACH CELL
-    # The same rule as the cell count of target_figures.tcl, so that the
-    # columns add up to its figures.
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set master_name [$master getName]
         set name [$inst getName]
         set type [$master getType]
-        if {[$master isBlock]} {
-            set kind register_file
-        } elseif {[$master isFiller] || $type eq "CORE_SPACER"} {
-            set kind filler
-        } elseif {$type in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* $master_name]} {
-            set kind tap
-        } elseif {![string match CORE* $type]} {
+        set kind [cell_kind $inst]
+        if {$kind ni {register_file filler tap} && ![string match CORE* $type]} {
             error "$name is a $master_name of type $type"
-        } elseif {[string match TIE* $master_name]} {
-            set kind tie
-        } elseif {[string match $gate_pattern $master_name]} {
-            set kind clock_gate
-        } elseif {[string match $scan_pattern $master_name]} {
-            set kind scan_flop
-        } elseif {[regexp $register_pattern $master_name]} {
-            set kind other_register
-        } elseif {[regexp {^hold[0-9]+$} $name]} {
-            set kind hold_buffer
-        } else {
-            set kind logic
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                    set kind clock_tree
-                }
-            }
         }
         set kind_of($name) $kind
 

@@ -13,6 +13,7 @@ set register_pattern {^(DFF|SDF|DHL|DLL)}
 set scan_pattern SDFH*
 set synchronizer_pattern *_reset.sync_stage*
 set gate_pattern ICG*
+source [file join [file dirname [info script]] cell_kind.tcl]
 
 set failures {}
 proc fail {text} {
@@ -211,32 +212,7 @@ if {[catch {
         dict set kinds $kind 0
     }
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set name [$master getName]
-        if {[$master isBlock]} {
-            set kind register_file
-        } elseif {[$master isFiller] || [$master getType] eq "CORE_SPACER"} {
-            set kind filler
-        } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* $name]} {
-            set kind tap
-        } elseif {[string match TIE* $name]} {
-            set kind tie
-        } elseif {[string match $gate_pattern $name]} {
-            set kind clock_gate
-        } elseif {[string match $scan_pattern $name]} {
-            set kind scan_flop
-        } elseif {[regexp $register_pattern $name]} {
-            set kind other_register
-        } elseif {[regexp {^hold[0-9]+$} [$inst getName]]} {
-            set kind hold_buffer
-        } else {
-            set kind logic
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                    set kind clock_tree
-                }
-            }
-        }
+        set kind [cell_kind $inst]
         dict incr kinds $kind
     }
     puts "cells: [join [lmap {kind count} $kinds { format "%s %d" $kind $count }] {, }]"
