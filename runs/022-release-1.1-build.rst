@@ -19,7 +19,8 @@ database, wrote release 1.0.1's GDS and views, and ran both sign-off runs and al
 
 The databases equal those of the working builds: release 1.0.1's final database has the checksum of
 run 018's (``985336bb``), and the ECO's routed and final databases those of run 020 d (``25c7a750``).
-Every stage print of release 1.0.1 equals run 018's.
+The summary lines, repair counts and router violation counts of every stage of release 1.0.1, from
+floorplan to finish, equal those of run 018's build.
 
 ECO
 ---
