@@ -220,7 +220,7 @@ its Python module in `$PYTHON_EXE`, Python 3, GNU make and tclsh.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (9 min 46 s from a clean clone of `13c374d` with an empty HOME, 13 steps passed): model checks, generated files, `signoff run --only lock,design,bench,coverage,mutants`, the 1.1 ECO's patched sources with their model, cases, `signoff run --only lock,design,bench` and the counter bench, the unit benches, the flow through placement with the floorplan check and its negative cases, and `signoff run --early` on the placed database |
+| `bash .ci/run` | the test command (8 min 37 s from a clean clone of `53b35d5` with an empty HOME, 13 steps passed): model checks, generated files, `signoff run --only lock,design,bench,coverage,mutants`, the 1.1 ECO's patched sources with their model, cases, `signoff run --only lock,design,bench` and the counter bench, the unit benches, the flow through placement with the floorplan check and its negative cases, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan replacement, placement and repair |
 | `make final` | clock tree (with the chains stitched again by leaf), global and detailed route, ECO, fill and GDS |
 | `make views` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, SDC of both modes, the stack script and the manifest |
