@@ -134,7 +134,7 @@ class Registers(unittest.TestCase):
     def test_reset_values(self):
         block = vm.VertexFinder()
         self.assertEqual(block.active, vm.Config())
-        self.assertEqual(block.apb_read(vm.REG_ID), (0x56545801, False))
+        self.assertEqual(block.apb_read(vm.REG_ID), (0x56545802, False))
         self.assertEqual(block.apb_read(vm.REG_WEIGHT[3]), (0x7F776F67, False))
 
     def test_refused_writes(self):
@@ -156,6 +156,41 @@ class Registers(unittest.TestCase):
         self.assertEqual(block.active.d0_max, 100)
         block.core_reset()
         self.assertEqual(block.active.d0_max, 400)
+
+
+class CounterLimits(unittest.TestCase):
+    # The counters start near the top, as the counter limits bench preloads them.
+    # The first tracks of an event share bin 128 and the rest are out of range.
+    @staticmethod
+    def crowded(compatible, total):
+        words = [vm.encode_track(128, 0 if n < compatible else 500, 37 * n, 0, 0) for n in range(total)]
+        return words[0::2], words[1::2]
+
+    def counters_after(self, block, compatible, total):
+        block.run_event(*self.crowded(compatible, total))
+        return [block.apb_read(address)[0] for address in (vm.REG_EVENTS, vm.REG_DROPPED, vm.REG_SPLIT)]
+
+    def test_limits(self):
+        block = vm.VertexFinder()
+        block.counters = [0xFFFFFFFE, 0xFFFFFFFD, 0xFFFFFFFE]
+        self.assertEqual(self.counters_after(block, 80, 257), [0xFFFFFFFF, 0xFFFFFFFE, 0xFFFFFFFF])
+        self.assertEqual(self.counters_after(block, 140, 258), [0, 0xFFFFFFFF, 0xFFFFFFFF])
+        self.assertEqual(self.counters_after(block, 80, 264), [1, 0xFFFFFFFF, 0xFFFFFFFF])
+
+    def test_core_reset_clears_limits(self):
+        block = vm.VertexFinder()
+        block.counters = [5, 0xFFFFFFFF, 0xFFFFFFFF]
+        self.assertEqual(self.counters_after(block, 80, 257), [6, 0xFFFFFFFF, 0xFFFFFFFF])
+        block.core_reset()
+        self.assertEqual(block.apb_read(vm.REG_DROPPED), (0xFFFFFFFF, False))
+        self.assertEqual(self.counters_after(block, 80, 257), [1, 1, 1])
+
+    def test_apb_reset_copies_follow(self):
+        block = vm.VertexFinder()
+        block.counters = [0, 0xFFFFFFFF, 0xFFFFFFFF]
+        block.apb_reset()
+        self.assertEqual(block.apb_read(vm.REG_SPLIT), (0, False))
+        self.assertEqual(self.counters_after(block, 0, 1), [1, 0xFFFFFFFF, 0xFFFFFFFF])
 
 
 if __name__ == "__main__":

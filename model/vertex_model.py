@@ -8,8 +8,9 @@ BINS = 256
 VERTICES_MAX = 6
 ACCEPT_MAX = 64
 SUM_BITS = 48
+COUNT_MAX = 0xFFFFFFFF
 
-ID_VALUE = 0x56545801
+ID_VALUE = 0x56545802
 NULL_VERTEX = 1 << 63
 
 
@@ -433,7 +434,7 @@ class VertexFinder:
         if address in SHADOW_MASKS:
             return self.shadow[address], False
         if address in (REG_EVENTS, REG_DROPPED, REG_SPLIT):
-            return self.status[(address - REG_EVENTS) // 4] & 0xFFFFFFFF, False
+            return self.status[(address - REG_EVENTS) // 4], False
         # A refused read returns 0, like every unused bit.
         return 0, True
 
@@ -482,9 +483,11 @@ class VertexFinder:
                 raise OrderDependent("free-order event depends on track order")
 
         self.history.append((len(self.output), list(self.status)))
-        self.counters[0] += 1
-        self.counters[1] += dropped
-        self.counters[2] += result.split
+
+        # EVENTS wraps, and DROPPED and SPLIT hold at all ones until a core reset.
+        self.counters[0] = (self.counters[0] + 1) & COUNT_MAX
+        self.counters[1] = min(self.counters[1] + dropped, COUNT_MAX)
+        self.counters[2] = min(self.counters[2] + result.split, COUNT_MAX)
         self.status = list(self.counters)
         self.output.extend(result.words)
         return result

@@ -40,7 +40,7 @@ module apb_registers
   localparam logic [11:0] ADDR_DROPPED      = 12'h044;
   localparam logic [11:0] ADDR_SPLIT        = 12'h048;
 
-  localparam logic [31:0] ID_VALUE = 32'h5654_5801;
+  localparam logic [31:0] ID_VALUE = 32'h5654_5802;
 
   // DEFAULT CONFIGURATION
   localparam logic [10:0]      D0_MAX_DEFAULT         = 11'd400;

@@ -98,7 +98,11 @@ module ingest
   assign dropped_now[1] = present[1] & ~stored[1];
 
   // The drops are registered before the count, to keep the port handshake off the 32-bit carry.
-  logic [1:0] dropped_held;
+  // The count saturates, so the carry out of bit 31 selects all ones.
+  logic [1:0]  dropped_held;
+  logic [32:0] dropped_sum;
+
+  assign dropped_sum = {1'b0, dropped_count} + 33'(dropped_held[0]) + 33'(dropped_held[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,7 +110,7 @@ module ingest
       dropped_count <= '0;
     end else begin
       dropped_held <= dropped_now;
-      dropped_count <= dropped_count + 32'(dropped_held[0]) + 32'(dropped_held[1]);
+      dropped_count <= dropped_sum[32] ? '1 : dropped_sum[31:0];
     end
   end
 

@@ -133,6 +133,7 @@ module output_buffer (
 
   // COUNTERS
   // The completion is registered before the count, to keep vertex_ready off the 32-bit carry.
+  // The event count wraps, and the split count holds at all ones.
   logic completed;
 
   always_ff @(posedge clk) begin
@@ -145,7 +146,7 @@ module output_buffer (
       completed <= move && vertex_last;
       if (completed)
         events_count <= events_count + 32'd1;
-      if (split)
+      if (split && split_count != '1)
         split_count <= split_count + 32'd1;
       status_update <= completed;
     end

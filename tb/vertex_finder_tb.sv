@@ -652,14 +652,17 @@ module vertex_finder_tb;
 
   // CASE LOADING
   task automatic load_case();
+    string case_folder;
     string stim_file;
     string expect_file;
     int events;
 
     if (!$value$plusargs("test=%s", test_name))
       fail_now("no +test=NAME given");
-    stim_file = {"tests/cases/", test_name, ".stim.hex"};
-    expect_file = {"tests/cases/", test_name, ".expect.hex"};
+    case_folder = "tests/cases";
+    void'($value$plusargs("cases=%s", case_folder));
+    stim_file = {case_folder, "/", test_name, ".stim.hex"};
+    expect_file = {case_folder, "/", test_name, ".expect.hex"};
 
     // Fill with kinds that no record has, so a missing end record is seen.
     for (int i = 0; i < STIM_DEPTH; i++)
@@ -699,8 +702,8 @@ module vertex_finder_tb;
     if (expect_count < 0)
       fail_now($sformatf("%s has no end record, or a malformed record", expect_file));
     expected_events = events;
-    $display("test %s: %0d stimulus records, %0d expected vertex words in %0d events, clk period %0.3f ns",
-             test_name, stim_count, expect_count, expected_events, period_ns);
+    $display("test %s: %0d stimulus records, %0d expected vertex words in %0d events, clk period %0.3f ns, from %s",
+             test_name, stim_count, expect_count, expected_events, period_ns, case_folder);
   endtask
 
   // STREAM RECORDS

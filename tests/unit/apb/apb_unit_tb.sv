@@ -343,7 +343,7 @@ module apb_unit_tb;
     apb_presetn = 1'b1;
     @(posedge apb_pclk);
     #1;
-    apb_check(ID, 32'h5654_5801);
+    apb_check(ID, 32'h5654_5802);
     check_shadow();
     apb_check(EVENTS, 0);
     apb_check(DROPPED, 0);
@@ -392,7 +392,7 @@ module apb_unit_tb;
     apb_write(WINDOW, 32'h0000_0008, 4'h1, 1'b1);
     apb_write(WINDOW, 32'h0000_0000, 4'he, 1'b0);
     apb_write(WINDOW, 32'h0000_0007, 4'h1, 1'b0);
-    apb_check(ID, 32'h5654_5801);
+    apb_check(ID, 32'h5654_5802);
     apb_check(EVENTS, 0);
     check_shadow();
 
