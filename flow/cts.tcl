@@ -4,21 +4,48 @@ load_stage 3_2_repaired.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# MACRO CLOCK PINS
-# The register files' clock pins leave their net while the tree is built.
-# Left on it, they join the clock gates on a separate tree, which the builder
-# balances only coarsely against the registers. They are hung on the
-# register tree below, once its arrivals are known.
+# MACRO CLOCK GATES
+# Each port of a register file is clocked through its own clock gate. The
+# gates' clock pins leave their net while the tree is built. Left on it, they
+# join the other clock gates on a separate tree, which the builder balances
+# only coarsely against the registers. They are hung on the register tree
+# below, once its arrivals are known. The RTL's gate is the kit's smallest,
+# which gives a slew of over 60 ps into a 25 fF macro clock pin at the slow
+# corner, so the macros' gates are sized up and stand beside the clock pins.
+set macro_gate_cell ICGx4_ASAP7_75t_L
 set macros {}
 set macro_clock_net {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     lappend macros $inst
+    set box [$inst getBBox]
     foreach pin_name {rclk wclk} {
-        set iterm [$inst findITerm $pin_name]
-        dict set macro_clock_net [$inst getName] [$iterm getNet]
-        $iterm disconnect
+        set gate [[[$inst findITerm $pin_name] getNet] getFirstOutput]
+        if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+            error "[$inst getName]/$pin_name is not driven by a clock gate"
+        }
+        set gate [$gate getInst]
+        $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+        lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
+        set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+        $gate setLocation [expr {$pin_x + $side * 2 * $dbu}] $pin_y
+        set clock_pin [$gate findITerm CLK]
+        dict set macro_clock_net [$inst getName] [$clock_pin getNet]
+        $clock_pin disconnect
     }
+}
+detailed_placement
+
+proc macro_gates {inst} {
+    return [lmap pin_name {rclk wclk} { [[[$inst findITerm $pin_name] getNet] getFirstOutput] getInst }]
+}
+
+proc macro_hook {inst} {
+    return [[[[[lindex [macro_gates $inst] 0] findITerm CLK] getNet] getFirstOutput] getInst]
+}
+
+proc macro_gate_clock_pins {inst} {
+    return [lmap gate [macro_gates $inst] { get_pins [$gate getName]/CLK }]
 }
 
 # TREE
@@ -104,15 +131,16 @@ while {[llength $queue]} {
 # Each macro is clocked about 50 ps (fast corner) ahead of the registers that
 # drive it, because its Liberty puts a 50 ps hold check on every input. Its
 # clock comes from the tree net whose arrival, plus the hook-up, comes
-# nearest that target. The hook-up is two buffers: a small tap beside the
-# tree net's driver and a large buffer beside the macro's clock pins. With
-# the wire to the macro hung on the trunk itself, every register behind it
-# went 45 ps late. The first estimate of the hook-up (45 ps and 0.3 ps/um at
-# FF) was measured on this block, and later rounds use each macro's own.
+# nearest that target. The hook-up is two buffers and the port's clock gate:
+# a small tap beside the tree net's driver and a large buffer beside the
+# macro's clock gates. With the wire to the macro hung on the trunk itself,
+# every register behind it went 45 ps late. The first estimate of the
+# hook-up (45 ps and 0.3 ps/um at FF, with 20 ps for the gate) was measured
+# on this block, and later rounds use each macro's own.
 set macro_lead 50e-12
 set tap_buffer BUFx6f_ASAP7_75t_L
 set hook_buffer BUFx16f_ASAP7_75t_L
-set hook_delay 45e-12
+set hook_delay 65e-12
 set hook_wire_delay 0.3e-6              ;# seconds per metre
 
 # Nets driven from beyond the reach are left out, because a long wire makes
@@ -149,11 +177,11 @@ set hooks {}
 foreach inst $macros {
     set target [expr {[launch_arrival $inst fast] - $macro_lead}]
 
-    # The large buffer stands just outside the macro's edge at its clock pins.
+    # The large buffer stands outside the macro's edge, beyond its gates.
     lassign [[$inst findITerm rclk] getAvgXY] found pin_x pin_y
     set box [$inst getBBox]
     set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
-    set hook_x [expr {($pin_x + $side * 1.5 * $dbu) / double($dbu)}]
+    set hook_x [expr {($pin_x + $side * 5 * $dbu) / double($dbu)}]
     set hook_y [expr {$pin_y / double($dbu)}]
 
     lassign [best_tree_net $pin_x $pin_y $target $hook_delay] net error net_x net_y
@@ -161,7 +189,7 @@ foreach inst $macros {
 }
 foreach hook $hooks {
     lassign $hook inst target pin_x pin_y hook_x hook_y net
-    foreach pin_name {rclk wclk} { [$inst findITerm $pin_name] connect $net }
+    foreach gate [macro_gates $inst] { [$gate findITerm CLK] connect $net }
 }
 
 # The pins were joined in the database, so the estimate is renewed before
@@ -172,10 +200,10 @@ foreach hook $hooks {
     lassign $hook inst target pin_x pin_y hook_x hook_y net net_x net_y
     set name [$inst getName]
     insert_buffer -buffer_cell $hook_buffer -net [$net getName] \
-        -load_pins [concat [get_pins $name/rclk] [get_pins $name/wclk]] \
+        -load_pins [macro_gate_clock_pins $inst] \
         -location [list $hook_x $hook_y] \
         -buffer_name macro_clock_buffer_$index -net_name macro_clock_net_$index
-    set hook_input [get_pins [[[[[$inst findITerm rclk] getNet] getFirstOutput] getInst] getName]/A]
+    set hook_input [get_pins [[macro_hook $inst] getName]/A]
     insert_buffer -buffer_cell $tap_buffer -net [$net getName] -load_pins $hook_input \
         -location [list [expr {$net_x / double($dbu)}] [expr {$net_y / double($dbu)}]] \
         -buffer_name macro_clock_tap_$index -net_name macro_clock_tap_net_$index
@@ -187,8 +215,7 @@ estimate_parasitics -placement
 # Up to three more rounds move each tap whose macro missed its target to
 # another tree net, with the hook-up's delay as measured in the round before.
 proc macro_tap {inst} {
-    set hook [[[[$inst findITerm rclk] getNet] getFirstOutput] getInst]
-    return [[[[$hook findITerm A] getNet] getFirstOutput] getInst]
+    return [[[[[macro_hook $inst] findITerm A] getNet] getFirstOutput] getInst]
 }
 
 for {set round 1} {$round <= 3} {incr round} {

@@ -146,6 +146,7 @@ module front_end
   track_store u_track_store (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .store_write_valid (store_write_valid),
     .store_write_slot  (store_write_slot),
     .store_write_half  (store_write_half),

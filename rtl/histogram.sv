@@ -115,6 +115,7 @@ module histogram
       // have not taken their reset yet and could read a word never written.
       histogram_ram u_ram (
         .clk           (clk),
+        .test_enable   (scan_en),
         .read_enable   (ram_read_enable && rst_n),
         .read_address  (ram_read_address),
         .read_data     (ram_read_data[c][b]),

@@ -4,6 +4,7 @@ module track_store
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // WRITES, even and odd slots
   input  logic        store_write_valid [2],
@@ -29,6 +30,7 @@ module track_store
     // have not taken their reset yet and could read a word never written.
     track_store_ram u_ram (
       .clk           (clk),
+      .test_enable   (scan_en),
       .read_enable   (store_read_enable[l] && rst_n),
       .read_address  ({search_half, store_read_row[l]}),
       .read_data     (store_read_data[l]),

@@ -95,3 +95,19 @@ reason = "no register field holds bit 31: the highest written bit is bit 30, the
 [[extra_bench]]
 top = "vote_swap_tb"
 files = ["tb/vote_swap_tb.sv"]
+
+# RELEASE 1.2 GOALS
+# Power on the workload bench at TT, with each register-file port clocked
+# only in the cycles that use it (specification, Power). The cycle counts
+# of release 1.1 (635 an event, 104 an iteration) must not grow.
+[[goal]]
+figure = "power_mw"
+max = 90
+
+[[goal]]
+figure = "bench_event_cycles"
+max = 635
+
+[[goal]]
+figure = "bench_max_iteration_cycles"
+max = 104
