@@ -17,6 +17,9 @@ estimate_parasitics -placement
 # SCAN CHAINS
 source [file dirname [info script]]/scan_stitch.tcl
 
+# SPARE CELLS
+source [file dirname [info script]]/spares.tcl
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring

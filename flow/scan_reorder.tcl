@@ -31,7 +31,7 @@ proc scan_driver {iterm} {
 set next {}
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {![string match $scan_pattern [[$inst getMaster] getName]]} continue
+    if {![string match $scan_pattern [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     lappend scan_flops $inst
     set driver [scan_driver [$inst findITerm SI]]
     if {$driver eq ""} { error "scan: no chain reaches [$inst getName]/SI" }

@@ -2,9 +2,10 @@
 # Shared by target_figures.tcl and cells_by_unit.tcl, so that the cell counts
 # of both add up the same. The patterns are the caller's globals.
 proc cell_kind {inst} {
-    global register_pattern scan_pattern gate_pattern
+    global register_pattern scan_pattern gate_pattern spare_pattern
     set master [$inst getMaster]
     set name [$master getName]
+    if {[string match $spare_pattern [$inst getName]]} { return spare }
     if {[$master isBlock]} { return register_file }
     if {[$master isFiller] || [$master getType] eq "CORE_SPACER"} { return filler }
     if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* $name]} {

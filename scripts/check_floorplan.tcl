@@ -33,6 +33,7 @@ set pin_edges {
 }
 
 set scan_pattern SDFH*
+set spare_pattern spare_*
 set register_pattern {^(DFF|SDF|DHL|DLL)}
 set buffer_pattern {^(BUF|HB)}
 set keep_pattern *_reset.sync_stage*
@@ -467,9 +468,22 @@ for {set chain 0} {$chain <= $apb_chain} {incr chain} {
     if {$end ne "scan_out\[$chain\]"} { lappend problems "chain $chain ends at {$end}, not scan_out\[$chain\]" }
     dict set chains $chain $flops
 }
-set missed [expr {[llength [lsearch -all [lmap name [dict keys $registers] { string match $scan_pattern [[[$block findInst $name] getMaster] getName] }] 1]] - [dict size $in_chain]}]
+# Spare flops stay out of the chains.
+set spares {}
+set missed 0
+set chained_spares {}
+foreach name [dict keys $registers] {
+    if {![string match $scan_pattern [[[$block findInst $name] getMaster] getName]]} continue
+    if {[string match $spare_pattern $name]} {
+        lappend spares $name
+        if {[dict exists $in_chain $name]} { lappend chained_spares $name }
+    } elseif {![dict exists $in_chain $name]} {
+        incr missed
+    }
+}
 if {$missed} { lappend problems "$missed scan flops are in no chain" }
-result [expr {![llength $problems]}] scan_chains "[dict size $chains] chains traced: [lrange $problems 0 4]"
+if {[llength $chained_spares]} { lappend problems "spare flops in a chain: [lrange $chained_spares 0 2]" }
+result [expr {![llength $problems]}] scan_chains "[dict size $chains] chains traced, [expr {[llength $spares] - [llength $chained_spares]}] spare flops outside them: [lrange $problems 0 4]"
 
 set problems {}
 set lengths {}

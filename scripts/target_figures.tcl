@@ -13,6 +13,7 @@ set register_pattern {^(DFF|SDF|DHL|DLL)}
 set scan_pattern SDFH*
 set synchronizer_pattern *_reset.sync_stage*
 set gate_pattern ICG*
+set spare_pattern spare_*
 source [file join [file dirname [info script]] cell_kind.tcl]
 
 set failures {}
@@ -191,10 +192,15 @@ if {[catch {
     # SCAN
     set registers 0
     set scan 0
+    set spares 0
     set unscanned {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![regexp $register_pattern $master]} continue
+        if {[string match $spare_pattern [$inst getName]]} {
+            incr spares
+            continue
+        }
         incr registers
         if {[string match $scan_pattern $master]} {
             incr scan
@@ -203,12 +209,12 @@ if {[catch {
         }
     }
     set others [lsearch -all -inline -not $unscanned $synchronizer_pattern]
-    puts "scan: $scan scan flops of $registers registers, [llength $unscanned] not scanned, of which [llength $others] are not reset synchronizers"
+    puts "scan: $scan scan flops of $registers registers, [llength $unscanned] not scanned, of which [llength $others] are not reset synchronizers, and $spares spare flops"
     if {[llength $others]} { fail "registers without scan: [lrange $others 0 4]" }
 
     # CELLS BY KIND
     set kinds {}
-    foreach kind {logic scan_flop other_register clock_gate hold_buffer clock_tree tie register_file tap filler} {
+    foreach kind {logic scan_flop other_register clock_gate hold_buffer clock_tree tie register_file tap filler spare} {
         dict set kinds $kind 0
     }
     foreach inst [$block getInsts] {
