@@ -107,7 +107,7 @@ floorplan: $(BUILD)/2_3_scan.odb
 # PLACEMENT
 # Global placement, scan stitching and legalization, then electrical and
 # setup repair.
-$(eval $(call stamp,placed,$(BUILD)/2_3_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl $(STAGE_COMMON),$(THREADS)))
+$(eval $(call stamp,placed,$(BUILD)/2_3_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/spares.tcl $(STAGE_COMMON),$(THREADS)))
 $(BUILD)/3_1_placed.odb: $(STAMPS)/placed
 	$(call run_stage,flow/place.tcl,3_1_placed)
 
@@ -197,6 +197,8 @@ unit:
 	$(call unit_bench,front,BUILD_DIR=$(UNIT_BUILD)/front sh tests/unit/front/run.sh) \
 	$(call unit_bench,loop,BUILD_DIR=$(UNIT_BUILD)/loop sh tests/unit/loop/run.sh) \
 	$(call unit_bench,fit_solver,python3 tests/unit/fit_solver/run_fit_solver.py --build $(UNIT_BUILD)/fit_solver) \
+	$(call unit_bench,macro_gate,BUILD_DIR=$(UNIT_BUILD)/macro_gate sh tests/unit/macro_gate/run.sh) \
+	$(call unit_bench,macro_gate_fails,BUILD_DIR=$(UNIT_BUILD)/macro_gate_fails sh tests/unit/macro_gate/fails.sh) \
 	exit $$status
 
 ci:
@@ -215,11 +217,11 @@ check-power-sources: $(BUILD)/2_2_grid.odb
 
 # Every step runs, even after a failure, and the target fails if any did.
 # A flow that stops short still leaves the sign-off and the checks to report
-# what is missing.
+# what is missing. An ECO is built only when one is set up.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(if $(strip $(ECO_PATCHES)),$(MAKE) --no-print-directory eco-views || status=1;) \
 	scripts/signoff.sh || status=1; \
 	exit $$status
 
