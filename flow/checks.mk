@@ -91,13 +91,26 @@ report-cells:
 	@DB=$(CELLS_DB) $(CHECK_OPENROAD) scripts/cells_by_unit.tcl 2>&1 | tee $(CHECKS_DIR)/cells_by_unit.log | sed -n '/^cells_by_unit:/,$$p'; \
 	  grep -q "^cells_by_unit: done" $(CHECKS_DIR)/cells_by_unit.log
 
+# POWER BY UNIT AND KIND
+# The cell table again, with the power of a sign-off folder split by unit and
+# kind and the duty of every register-file port. The total must equal the
+# folder's power_mw.
+POWER_DB  ?= $(CELLS_DB)
+POWER_RUN ?= build/signoff/$(DESIGN)
+
+.PHONY: report-power
+report-power:
+	@mkdir -p $(CHECKS_DIR)
+	@DB=$(POWER_DB) POWER_DIR=$(abspath $(POWER_RUN)) $(CHECK_OPENROAD) scripts/cells_by_unit.tcl 2>&1 | tee $(CHECKS_DIR)/power_by_unit.log | sed -n '/^cells_by_unit:/,$$p'; \
+	  grep -q "^cells_by_unit: done" $(CHECKS_DIR)/power_by_unit.log
+
 # NEGATIVE TESTS
 # Every case in tests/cases is a bad input for one check, named after the
 # check. The check must stop on it with its own FAIL line.
 CASES     := $(CHECKS_DIR)/cases
 OWN_CASES := $(sort $(wildcard tests/cases/reset_x_*.py tests/cases/top_layer_*.py tests/cases/top_layer_*.lef \
                                tests/cases/slvt_*.tcl tests/cases/skew_*.tcl tests/cases/scan_*.tcl \
-                               tests/cases/view_readback_*.py tests/cases/figures_*.tcl))
+                               tests/cases/view_readback_*.py tests/cases/figures_*.tcl tests/cases/power_*.py))
 
 define case_command
 $(if $(filter tests/cases/reset_x_%,$(1)),\
@@ -117,11 +130,14 @@ $(if $(filter tests/cases/figures_%,$(1)),\
   DB=$(FIGURES_DB) DAMAGE=$(abspath $(1)) FLOW_VARS=$(CHECK_FLOW_VARS) SDC_FILE=$(CHECK_SDC) \
       SPEF_SLOW=$(abspath $(FIGURES_SPEF_SLOW)) SPEF_FAST=$(abspath $(FIGURES_SPEF_FAST)) \
       $(CHECK_OPENROAD) scripts/target_figures.tcl,\
+$(if $(filter tests/cases/power_%,$(1)),\
+  $(PYTHON_EXE) $(1) $(POWER_RUN) $(CASES)/$(notdir $(1:.py=)) && \
+  DB=$(POWER_DB) POWER_DIR=$(abspath $(CASES)/$(notdir $(1:.py=))) $(CHECK_OPENROAD) scripts/cells_by_unit.tcl,\
 $(if $(filter tests/cases/view_readback_%,$(1)),\
   $(PYTHON_EXE) $(1) $(VIEWS_DIR) $(CASES)/$(notdir $(1:.py=)) && \
   $(VIEWS_ENV) timeout 3600 $(PYTHON_EXE) scripts/view_readback.py --views $(CASES)/$(notdir $(1:.py=)) \
       --database $(VIEWS_DB) --work $(CASES)/$(notdir $(1:.py=))_work,\
-  timeout 1800 scripts/scan_shift_sim $(SCAN_DB) --damage $(1) --work $(CASES)/scan)))))))
+  timeout 1800 scripts/scan_shift_sim $(SCAN_DB) --damage $(1) --work $(CASES)/scan))))))))
 endef
 
 .PHONY: check-own-fails
@@ -135,3 +151,49 @@ check-own-fails:
 	  fi; \
 	  grep -q ": FAIL " $(CASES)/$$name.log || { echo "$$name: the check stopped without a finding"; exit 1; }; \
 	  echo "$$name: $$(grep -h ': FAIL ' $(CASES)/$$name.log | head -n 1)";)
+
+# COUNTER LIMITS
+# The bench preloads DROPPED and SPLIT near the top by a write into the RTL's
+# registers, which the netlists and the mutant runs do not have, so it runs
+# here on the RTL alone. With the wrapping counters of release 1.0.1 put back
+# by the case patch, it must fail.
+COUNTER_MODELS := tests/unit/ICGx1_ASAP7_75t_R.sv $(sort $(wildcard tb/macros/*.v))
+COUNTER_CASE   := tests/cases/counter_limits_wrap.patch
+# The RTL is listed by the shell, since the case's copy is made in the same recipe.
+counter_rtl     = $(1)/$(DESIGN)_pkg.sv $$(ls $(1)/*.sv | grep -v '_pkg\.sv$$')
+
+define counter_bench
+	@mkdir -p $(2)
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module counter_limits_tb \
+	    --Mdir $(2) -o counter_limits_tb $(COUNTER_MODELS) $(call counter_rtl,$(1)) \
+	    tb/counter_limits_tb.sv > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
+	(cd $(2) && timeout 300 ./counter_limits_tb > run.log 2>&1) || true
+	grep -h "BENCH" $(2)/run.log || true
+endef
+
+# A run passes on its BENCH PASS line with no error line before it.
+bench_passed = grep -qx "BENCH PASS" $(1) && ! grep -q "^ERROR\|BENCH FAIL\|%Error" $(1)
+
+.PHONY: check-counters check-counters-fails
+check-counters:
+	$(call counter_bench,rtl,$(CHECKS_DIR)/counters)
+	@if $(call bench_passed,$(CHECKS_DIR)/counters/run.log); then \
+	  echo "counter_limits: PASS"; \
+	else \
+	  echo "counter_limits: FAIL, see $(CHECKS_DIR)/counters/run.log"; exit 1; \
+	fi
+
+# A build error must not count as the expected failure, so the bench has to
+# run and report a wrong DROPPED or SPLIT.
+check-counters-fails:
+	rm -rf $(CHECKS_DIR)/counters_wrap
+	@mkdir -p $(CHECKS_DIR)/counters_wrap
+	cp -r rtl $(CHECKS_DIR)/counters_wrap/rtl
+	patch -p1 -d $(CHECKS_DIR)/counters_wrap --no-backup-if-mismatch < $(COUNTER_CASE)
+	$(call counter_bench,$(CHECKS_DIR)/counters_wrap/rtl,$(CHECKS_DIR)/counters_wrap/bench)
+	@if $(call bench_passed,$(CHECKS_DIR)/counters_wrap/bench/run.log); then \
+	  echo "counter_limits_wrap: the bench passed the wrapping counters"; exit 1; \
+	fi
+	@grep -q "^ERROR: .*\(DROPPED\|SPLIT\) reads" $(CHECKS_DIR)/counters_wrap/bench/run.log || \
+	  { echo "counter_limits_wrap: the bench stopped without a counter finding"; exit 1; }
+	@grep -m 3 "^ERROR" $(CHECKS_DIR)/counters_wrap/bench/run.log | sed "s/^/counter_limits_wrap: /"

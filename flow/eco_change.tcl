@@ -2,7 +2,10 @@ source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 set base $::env(ECO_BASE_DIR)
-load_stage [file join .. [file tail $base] 6_final.odb]
+
+# load_stage reads below the build folder, so the base is reached from the root.
+set root [lrepeat [llength [file split $build]] ..]
+load_stage [file join {*}$root {*}[lrange [file split [file normalize $base]] 1 end] 6_final.odb]
 set report $build/reports/5_3_eco
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -20,14 +23,14 @@ proc slacks {} {
     return $result
 }
 
-# PARASITICS OF THE FROZEN LAYOUT
-# The routed nets keep the extraction of release 1.0.1. A net made or
+# PARASITICS OF THE BASE LAYOUT
+# The routed nets keep the extraction of the base layout. A net made or
 # rewired below has none until it is routed, so it is timed with its pin
 # loads alone, which is pessimistic for hold.
 foreach corner {slow fast} {
     read_spef -corner $corner $base/6_final_$corner.spef
 }
-puts [format "eco: frozen layout, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" {*}[slacks]]
+puts [format "eco: base layout, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" {*}[slacks]]
 
 # FILLERS
 # Every filler is taken out so that the legalizer sees the free sites. Each
@@ -272,30 +275,88 @@ legalize $new_insts
 # their pins. The detailed router also moves wires that the ECO does not
 # touch, clock wires among them: in run 020 it took 2.3 ps of hold from two
 # untouched endpoints in the ingest unit at FF. Hold is therefore repaired to
-# a margin of 5 ps, which 17 endpoints of the frozen layout were under. The
-# repair's own cells and resized cells are placed like the new ones.
-proc masters {} {
-    global block
-    set result [dict create]
-    foreach inst [$block getInsts] { dict set result [$inst getName] [[$inst getMaster] getName] }
-    return $result
+# a margin of 5 ps. The repair's own cells are placed like the new ones.
+#
+# The cells of the base layout stay locked through the repair. For the
+# electrical and setup repair they and their nets are also dont_touch, so
+# only the new cells are sized. A new load on a critical net of the base
+# layout is therefore not repaired, and shows in the slack printed below.
+# Hold is repaired after dont_touch is released, since the database refuses
+# a buffer in front of a pin of a dont_touch cell (ODB-1211, then RSZ-3006).
+# The hold repair only adds buffers, and the stage stops if a cell of the
+# base layout was resized or moved.
+set added [dict create]
+foreach inst $new_insts { dict set added [$inst getName] [[$inst getMaster] getName] }
+
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $added [$inst getName]]} continue
+    set status [$inst getPlacementStatus]
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $status]
+    $inst setDoNotTouch 1
+    if {$status eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
-set before_repair [masters]
+set eco_nets [dict create]
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+        set own 1
+        foreach other [$net getITerms] {
+            if {![dict exists $added [[$other getInst] getName]]} { set own 0 }
+        }
+        if {$own} { dict set eco_nets [$net getName] 1 }
+    }
+}
+set base_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $eco_nets [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend base_nets $net
+}
+puts "eco: [dict size $base_cells] cells and [llength $base_nets] nets of the base layout held for the repair"
+
 repair_design
+repair_timing -setup -setup_margin 0 -verbose
+
+foreach net $base_nets { $net setDoNotTouch 0 }
+dict for {name kept} $base_cells { [$block findInst $name] setDoNotTouch 0 }
+
 set hold_margin 5
-repair_timing -setup -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-set after_repair [masters]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+
 set repaired {}
-dict for {name master_name} $after_repair {
-    if {[dict exists $before_repair $name] && [dict get $before_repair $name] eq $master_name} continue
-    set inst [$block findInst $name]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    if {[dict exists $base_cells $name]} continue
+    if {![dict exists $added $name]} {
+        puts $changes "added $name $master_name"
+    } elseif {[dict get $added $name] ne $master_name} {
+        puts $changes "resized $name $master_name"
+    } else {
+        continue
+    }
     lappend repaired $inst
-    puts $changes [expr {[dict exists $before_repair $name] ? "resized $name $master_name" : "added $name $master_name"}]
     foreach iterm [$inst getITerms] { note_net [$iterm getNet] }
 }
-puts "eco: repair added or resized [llength $repaired] cells"
+puts "eco: repair added or resized [llength $repaired] cells of the ECO"
 if {$repaired ne {}} { legalize $repaired }
+
+# Every cell of the base layout must still be there with its master, place
+# and orientation.
+dict for {name kept} $base_cells {
+    lassign $kept master_name location orient status
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: the repair removed $name of the base layout" }
+    if {[[$inst getMaster] getName] ne $master_name || [$inst getLocation] ne $location
+        || [$inst getOrient] ne $orient} {
+        error "eco: the repair changed $name of the base layout"
+    }
+    $inst setPlacementStatus $status
+}
+puts "eco: [dict size $base_cells] cells of the base layout kept their masters and places"
 puts [format "eco: repaired, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" {*}[slacks]]
 
 # FILLERS BACK

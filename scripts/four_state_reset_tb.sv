@@ -2,8 +2,8 @@
 
 module four_state_reset_tb;
 
-  // ID of the release under test, 0x56545801 unless +id=HEX is given
-  logic [31:0] id_value = 32'h5654_5801;
+  // ID of the release under test, 0x56545802 unless +id=HEX is given
+  logic [31:0] id_value = 32'h5654_5802;
 
   initial begin
     void'($value$plusargs("id=%h", id_value));

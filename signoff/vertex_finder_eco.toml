@@ -1,170 +1,0 @@
-include = ["signoff/vertex_finder.limits.toml", "signoff/vertex_finder.sources.toml",
-           "signoff/vertex_finder_eco.except.toml"]
-design = "eco/design.json"
-patience = 4
-
-[files]
-synth = "build/vertex_finder_eco/1_synth.v"
-odb = "build/vertex_finder_eco/6_final.odb"
-gds = "build/vertex_finder_eco/6_final.gds"
-
-# PLATFORM
-# The flow derives the stack cut at M7 from the kit at build time. The
-# technology LEF is the kit's without the layers and vias above M7.
-[platform]
-lef = [
-  "build/vertex_finder_eco/platform/lef/asap7_tech_1x_201209.lef",
-  "build/vertex_finder_eco/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-  "build/vertex_finder_eco/platform/lef/asap7sc7p5t_28_R_1x_220121a.lef",
-  "build/vertex_finder_eco/platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-]
-gds = [
-  "build/vertex_finder_eco/platform/gds/asap7sc7p5t_28_L_220121a.gds",
-  "build/vertex_finder_eco/platform/gds/asap7sc7p5t_28_R_220121a.gds",
-  "build/vertex_finder_eco/platform/gds/asap7sc7p5t_28_SL_220121a.gds",
-]
-
-# MACROS
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["tb/macros/fakeregfile_32x46.v"]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/vertex_finder.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vertex_finder.sdc"]
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "apb_presetn"]
-modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_apb.request", "u_config_core.acknowledge", "u_config_core.config_wanted", "u_status_core.request", "u_status_apb.acknowledge"]
-reason = "request and acknowledge levels of the configuration and status handshakes, and the core's request for the configuration after a core reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_apb.transfer_config", "u_status_core.status_events", "u_status_core.status_dropped", "u_status_core.status_split"]
-reason = "data words held stable while their request is high and captured once the synchronized request is seen"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after global placement"
-
-# PORTS THAT THE FUNCTION DOES NOT USE
-[[allow]]
-what = "constant_output"
-names = ["vertex_data[0]", "vertex_data[1]", "vertex_data[2]", "vertex_data[3]"]
-reason = "bits 3:0 of the vertex word are 0 (specification, Data formats: Vertex word)"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_pprot"]
-reason = "the APB protection signals are ignored (interface description, Ports)"
-
-[[allow]]
-what = "unread_input"
-names = ["track_a_data[0]", "track_a_data[1]", "track_a_data[2]", "track_a_data[3]", "track_a_data[4]",
-         "track_a_data[5]", "track_a_data[6]", "track_a_data[7]", "track_a_data[8]", "track_a_data[9]",
-         "track_b_data[0]", "track_b_data[1]", "track_b_data[2]", "track_b_data[3]", "track_b_data[4]",
-         "track_b_data[5]", "track_b_data[6]", "track_b_data[7]", "track_b_data[8]", "track_b_data[9]"]
-reason = "bits 5:0 of the track word are ignored, and the vote's weight is weight[pt >> 4], so bits 9:6, the low four bits of pt, are never read (specification, Data formats: Track word, and Event processing: Ingest and vote)"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_pwdata[31]"]
-reason = "no register field holds bit 31: the highest written bit is bit 30, the top of weight[4i+3] in WEIGHTi (interface description, Registers)"
-
-# VOTES AT THE SWAP
-# The bench reads the ports alone, so it also holds in mutant runs, where the
-# design is flattened and its internal names are gone.
-[[extra_bench]]
-top = "vote_swap_tb"
-files = ["build/vertex_finder_eco/source/tb/vote_swap_tb.sv"]
-
-# FROZEN LAYOUT
-# The ECO starts from the routed database of release 1.0.1. The cells that
-# the change left without a load are removed, and are listed in
-# signoff/vertex_finder_eco.except.toml, which make writes from the ECO
-# stage's record of its changes.
-[frozen]
-start = "build/vertex_finder/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 changes the DROPPED and SPLIT counters and the ID register as an ECO, so every other cell, pin and clock-tree cell must stay where release 1.0.1 put it; the cells excepted are the logic that the change left without a load, which the ECO removes"
-
-# ECO TARGETS
-# The patch adds 193 cells for 66 endpoints (two 32-bit counters and two
-# bits of the APB read data), and the repair about 25 buffers. The ECO
-# stage destroys the wires of some 460 nets, and the router moves about as
-# many again beside them (run 020, where a first bound of 800 read 862).
-[[goal]]
-figure = "cells_added"
-max = 300
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1000
-
-# No corner may lose its slack below zero in either mode.
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_func_SS_ns"
-min = 0.0
-
-[[goal]]
-figure = "setup_slack_func_TT_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_func_TT_ns"
-min = 0.0
-
-[[goal]]
-figure = "setup_slack_func_FF_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_func_FF_ns"
-min = 0.0
-
-[[goal]]
-figure = "setup_slack_shift_SS_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_shift_SS_ns"
-min = 0.0
-
-[[goal]]
-figure = "setup_slack_shift_TT_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_shift_TT_ns"
-min = 0.0
-
-[[goal]]
-figure = "setup_slack_shift_FF_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_shift_FF_ns"
-min = 0.0
