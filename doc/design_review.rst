@@ -4,7 +4,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. A
 second reading of the plan and the requirements added six cases (R16 to R21). Writing the
-specification added three more (R22 to R24). R25 is a fault of the RTL that a bench case found. Each
+specification added three more (R22 to R24). R25 is a fault of the RTL that a bench case found. R26 to
+R30 come with release 1.2, one for each change of its layout and flow that could break the function,
+the timing or a later ECO. Each
 row gives the failing case, the fix or the reason for none, and the bench run or flow run that covers
 it. Bench runs are named by their ``+test`` argument.
 
@@ -183,3 +185,41 @@ it. Bench runs are named by their ``+test`` argument.
      - ``vertex_last`` is gated by the synchronized core reset, as ``vertex_valid`` is.
      - ``reset_core`` (a one-vertex and an empty event lost to a core reset), bench check of
        ``vertex_last`` in every cycle
+   * - R26
+     - A register file's clock gate passes an edge in a cycle whose enable is low, or drops one whose
+       enable is high, so a read returns stale data or a write is lost. A gate stuck open changes no
+       data and shows only in power.
+     - serious
+     - Each port's gate is enabled by that port's own enable, and ``scan_en`` opens it in shift. The
+       register files do nothing at an edge whose enable is low and hold their read data.
+     - unit bench ``macro_gate`` (edges counted against enabled cycles, read data compared) and its two
+       failing cases; the top-level bench on both netlists in the gate-level check
+   * - R27
+     - The gate is clocked ahead of the registers that launch its enable, and the ICG's setup check is
+       about 60 ps at SS. A track-store read enable comes from the peak search through some 900 ps of
+       logic, so the gate can miss setup where the register file itself met it.
+     - moderate
+     - The gates are sized to ICGx4 and placed beside the clock pins, so their own delay stays small,
+       and the tree stage's repair sees their setup checks.
+     - sign-off ``slack`` (the track-store read gates carry the worst setup paths)
+   * - R28
+     - A spare flop joins a scan chain, or the repair removes or resizes spare gates whose outputs are
+       open.
+     - moderate
+     - Spares are added after stitching, the chain checks leave them out by name and fail on one in a
+       chain, and the gates and ties are ``dont_touch``.
+     - floorplan check and scan shift check with the cases ``floorplan_spare_in_chain`` and
+       ``scan_spare_in_chain``
+   * - R29
+     - The ECO's repair resizes a cell of the base layout and legalizes it, which moves it.
+     - moderate
+     - Base cells are locked and ``dont_touch`` through the electrical and setup repair, the hold repair
+       only adds buffers, and the stage stops if a base cell changed master, place or orientation.
+     - the ECO stage's own comparison, seen to stop on a swapped master; a trial on release 1.1's build
+   * - R30
+     - After detailed routing, scan links that have no logic to slow down miss hold at FF by a few
+       picoseconds, which the threshold swaps cannot mend.
+     - minor
+     - A closing stage on the routed database puts a buffer in front of each endpoint under 5 ps and
+       routes only those nets again.
+     - sign-off ``slack`` in both modes

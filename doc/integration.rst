@@ -14,11 +14,9 @@ the constraints and does not change when the layout is built again.
 Hand-off views
 ==============
 
-Release 1.1 is the one to integrate. Its layout is the routed database of release 1.0.1 with the
-change of release 1.1 put in as an ECO (see Release 1.1 below). ``make eco-views`` writes every view
-of the ECO's final database into ``build/vertex_finder_eco/views/``, and ``make views`` writes those of
-release 1.0.1 into ``build/vertex_finder/views/``. The two sets have the same files, outline, pins and
-constraints. Nothing of either folder is committed.
+Release 1.2 is the one to integrate. It is a new base layout built by the full flow from synthesis,
+on the outline, pin plan, keep-out, corridor and grid of release 1.1. ``make views`` writes every view
+of the final database into ``build/vertex_finder/views/``. Nothing of that folder is committed.
 
 .. list-table::
    :header-rows: 1
@@ -65,20 +63,28 @@ The SDC files are written back by OpenSTA from the block's constraints, in ps an
 in them name a register clock pin as ``-reference_pin`` (see Port budgets), so they apply to this
 netlist only. They keep the block's own port drive and loads for timing the block alone.
 
-Release 1.1
-===========
+Releases
+========
 
-Release 1.1 changes three registers and nothing else at the ports (interface description,
-Registers). ``DROPPED`` and ``SPLIT`` hold at 0xFFFFFFFF once they get there, until the next core
-reset, where release 1.0.1 wrapped them. ``EVENTS`` still wraps. ``ID`` reads 0x56545802, where
-release 1.0.1 read 0x56545801, so that software can tell the two apart.
+Release 1.2 differs from release 1.1 in layout and power only. The function at the ports is release
+1.1's, bit for bit and cycle for cycle, and ``ID`` still reads 0x56545802, so software sees no
+difference. Outline, pin plan, keep-out, corridor, power grid and port budgets are unchanged.
 
-The layout is that of release 1.0.1 with the new logic placed in the gaps near the counters and the
-APB read data, and the logic that the change made dead removed. Outline, pins, pin order, the clock
-tree, the power grid and the place of every other cell are those of release 1.0.1, as the sign-off's
-``frozen`` check holds them. The router moved some wires beside the new ones, clock wires among them,
-so the timing views of the two releases differ by a few picoseconds. The figures are in the table at
-the end.
+- Each register file's read and write clocks come through clock gates of their own, enabled by the
+  port's read or write enable. The register files are clocked only in the cycles that use them, which
+  takes the block's power at TT on the workload bench from 160.2 mW to the figure in the table at the
+  end.
+- The layout holds 40 groups of spare cells for metal-only ECOs (specification, Spare cells).
+- The cells, the clock tree and the routing are new, so the timing views of release 1.2 differ from
+  those of release 1.1. The figures of both are in the table at the end.
+
+Release 1.1 changed three registers from release 1.0.1 (interface description, Registers).
+``DROPPED`` and ``SPLIT`` hold at 0xFFFFFFFF once they get there, until the next core reset, where
+release 1.0.1 wrapped them. ``EVENTS`` still wraps. ``ID`` reads 0x56545802, where release 1.0.1 read
+0x56545801. Release 1.1 was an ECO on the routed database of release 1.0.1. Releases 1.0.1 (commit
+``9f84d85``) and 1.1 (commit ``b8a0b4d``) are rebuilt from their own commits: a clone checked out at the
+commit, with an empty ``build/``, and ``make signoff``. At ``b8a0b4d`` that builds release 1.0.1 first
+and then the ECO of release 1.1 on it.
 
 Outline and pins
 ================
@@ -268,9 +274,10 @@ adjacent link block, the encoder and the APB master must be clocked at the block
 after the edge reaches the block's pin.
 
 - ``clk`` is 841.7 MHz (1.188 ns) in functional mode and 100 MHz in shift.
-- The register files' clock pins are hung on the tree after it is built, ahead of the registers that
-  drive them, so that their 50 ps input hold check needs no buffer chains. This advance is inside the
-  block and needs nothing from the chip.
+- Each register file's read and write clocks come through clock gates of their own. The gates' clock
+  pins are hung on the tree after it is built, so that the register files are clocked ahead of the
+  registers that drive them and their 50 ps input hold check needs no buffer chains. This advance is
+  inside the block and needs nothing from the chip.
 - ``apb_pclk`` is 100 MHz in both modes and asynchronous to ``clk``. Every crossing lands on a two-flop
   synchronizer or on data held stable under a request and acknowledge handshake. The chip may run
   ``apb_pclk`` from any source and phase. It must run whenever the core is reset (see Resets).
@@ -313,8 +320,8 @@ Test
 
 Every register except the synchronizers' flops is a scan flop. The chains are stitched by location
 after placement and stitched again leaf by leaf once the clock tree is built, each keeping its flops
-and ports. Their order, and with it which of them invert, can change with each build. The figures of
-run 018 are in the table at the end.
+and ports. Their order, and with it which of them invert, can change with each build. The 80 spare
+flops belong to no chain. The figures of the release build are in the table at the end.
 
 .. list-table::
    :header-rows: 1
@@ -334,8 +341,8 @@ returns the complement of what was shifted in. The test program must take each c
 the current build.
 
 - Shift runs at 100 MHz on both clocks, with ``scan_en`` and ``test_mode`` held at 1.
-- ``scan_en`` drives the test enable of every clock gate (``ICGx1``), so every gated register is
-  clocked during shift.
+- ``scan_en`` drives the test enable of every clock gate, the 48 gates of the register files among
+  them, so every gated register and every register file is clocked during shift.
 - ``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``apb_presetn`` reach the
   registers' resets directly. The shift simulation holds both high.
 - In functional mode ``scan_en`` and ``test_mode`` must be 0.

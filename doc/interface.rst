@@ -182,7 +182,7 @@ changes nothing, and a refused read returns 0. ``apb_pstrb`` selects the bytes w
    * - 0x000
      - ``ID``
      - RO
-     - 31:0 0x56545802 (release 1.0.1: 0x56545801)
+     - 31:0 0x56545802 (releases 1.1 and 1.2; release 1.0.1: 0x56545801)
      - 0x56545802
    * - 0x004
      - ``COMMIT``
@@ -266,7 +266,8 @@ side changes after the next event. An APB reset sets the APB side's copy to 0 un
 increment that would pass 0xFFFFFFFF leaves it at 0xFFFFFFFF. ``DROPPED`` can count two tracks in one
 cycle (one from each stream), so at 0xFFFFFFFE two drops in one cycle also give 0xFFFFFFFF. Release
 1.0.1 wrapped all three counters, so a counter that had overflowed read as a small number there. The
-``ID`` value tells the two layouts apart.
+``ID`` value tells the two apart. Release 1.2 differs from release 1.1 in layout and power only, so
+nothing at the ports, ``ID`` included, tells those two apart.
 
 Where requests meet
 ===================

@@ -348,8 +348,9 @@ Memories
 Both macros read synchronously: the address is taken at a rising edge of ``rclk`` with ``ren_in`` high
 and the data is valid after that edge (about 220 ps). A write takes place at the rising edge of ``wclk``
 with ``wen_in`` high. A read of the word being written at the same edge returns the old word, so the
-logic around the macro forwards the written value where the function needs it. Both clocks are tied to
-``clk``. Write masks are all ones. The macros start at random values, and the design never reads a word
+logic around the macro forwards the written value where the function needs it. Both clocks come from
+``clk`` through clock gates of their own, opened by ``ren_in`` and ``wen_in`` (see Power), so a macro
+sees an edge only in a cycle that reads or writes. Write masks are all ones. The macros start at random values, and the design never reads a word
 that it has not written since reset.
 
 Store word: ``z0`` (63:48), ``d0`` (47:37), ``phi`` (36:25), ``tanl`` (24:15), ``weight`` (14:8),
@@ -537,9 +538,108 @@ straps, and the strap counts were set from that analysis (run 011). The M7 pairs
 of the M7 tracks, which carry few signals. No strap enters the keep-out, and no M6 strap enters the
 corridor, so pairs that would cross either are left out.
 
-One clock tree serves every register. The macros' clock pins are hung on the tree after it is built,
-about 50 ps ahead of the registers that drive them, so their 50 ps input hold check needs no buffer
-chains. The clock-wire estimate uses M5.
+One clock tree serves every register. Each register file's read and write clocks come through clock
+gates of their own (see Power). The gates' clock pins are hung on the tree after it is built, so that
+the register file is clocked about 50 ps ahead of the registers that drive it, and its 50 ps input hold
+check needs no buffer chains. The clock-wire estimate uses M5.
+
+Power
+=====
+
+Release 1.2 differs from release 1.1 in layout and power only. Its function is release 1.1's, bit for
+bit and cycle for cycle at the ports, and ``ID`` still reads 0x56545802.
+
+Most of release 1.1's power was spent in the register files' clock pins. By their Liberty, every edge
+of ``rclk`` and of ``wclk`` costs 1.345 pJ whatever ``ren_in`` and ``wen_in`` say, and both clocks of
+every register file ran in every cycle: 108.7 of 160.2 mW at TT on the workload bench (run 023). The
+ports are enabled far less often than that. On the workload bench a histogram bank reads in 15 to 19%
+of the cycles and writes in 5 to 7%, and a track-store lane reads in 26% and writes in 4%.
+
+Each port of a register file is therefore clocked through a clock gate of its own (the RTL's
+``clock_gate``, the kit's ICG), enabled by that port's read or write enable. The register files and
+their models do nothing at an edge whose enable is low and hold their read data, so the gate removes
+only edges that change nothing, and the function is unchanged. The unit bench ``macro_gate`` compares
+each gated wrapper with the ungated register file cycle by cycle and counts the gated edges against
+the enabled cycles.
+
+The tree and the gates are planned together:
+
+- The gates' clock pins are taken off the tree while it is built and hung on it afterwards, with a
+  tap buffer beside a tree net and a large buffer beside the two gates. The tree net is chosen so that
+  the register file's clock pins, behind the gate, are about 50 ps ahead of the registers that drive
+  the register file.
+- The gate is sized up to ICGx4 and placed beside the register file's clock pin, because the RTL's
+  smallest gate gives a slow edge into the 25 fF clock pin.
+- The gate is clocked about 70 ps ahead of the registers that launch its enable, and the ICG's setup
+  check is about 60 ps at SS. A read enable of the track store comes from the peak search through
+  some 900 ps of logic at SS, so these gates carry the block's critical paths.
+- In scan shift ``scan_en`` opens every gate, as it opens the block's other clock gates, so the
+  register files are clocked in every shift cycle as in release 1.1. In capture the gates follow
+  their enables.
+
+Spare cells
+===========
+
+The base layout of release 1.2 holds 40 groups of spare cells, so that a later fix can be made as a
+metal-only ECO. They are added after global placement and scan stitching, and are legalized with the
+rest of the design.
+
+The groups lie on a grid of 8 columns by 5 lines with a pitch of 25 um in both directions, centred in
+the core. A grid point that falls on a register file, its halo or the keep-out is moved to the nearest
+free row space (9 of the 40 points, all in the register-file rows at the north and south edges). Every
+point of the core then lies within about 25 um of a group, so a new connection needs no repeater.
+A group takes two rows over 4.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - count
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_L``
+     - 3
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+   * - inverter
+     - ``INVx1_ASAP7_75t_L``
+     - 3
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_L``
+     - 2
+   * - AO22
+     - ``AO22x1_ASAP7_75t_L``
+     - 2
+   * - tie low
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+
+A group can rebuild two register-field bits or two counter bits. A field bit needs a flop and a load
+multiplexer, which is an AO22 with an inverter on the select, because the kit has no MUX2 cell. A
+counter bit needs a flop, an XOR2 for the sum and a NAND2 or NOR2 with an inverter for the carry. The
+buffers can repair a long new wire. A group holds 17 cells and 2.10 um2, and the 40 groups hold 680
+cells and 84.0 um2, 0.28% of the core.
+
+- Every input of a group, the flops' D, SI and SE among them, is tied to the group's own tie cell
+  (net ``spare_N_low``). Outputs are left open.
+- The flops' clock pins are on ``clk``, so the tree builder clocks them like any other sink. They
+  belong to no scan chain.
+- The gates, tie cells and tie nets are ``dont_touch``, so repair neither removes nor resizes them.
+  The flops are not, because the tree builder must connect their clock pins (a ``dont_touch`` flop
+  stops it).
+- Instances are named ``spare_N_KIND_I`` (``spare_12_nand_0``, for example). The cell counts show them
+  as a kind of their own, the chain checks leave them out, and a spare flop found in a chain fails.
+
+An ECO takes the nearest group that has the cells it needs, clears ``dont_touch`` on those cells and
+on the tie net, moves the chosen inputs from the tie net to the design's nets and routes them on M2 to
+M7. A spare flop that is used stays outside the scan chains.
 
 Clocks, resets and modes
 ========================

@@ -451,48 +451,61 @@ core reset that came while ``apb_pclk`` was stopped, before the clock runs again
 Unit benches
 ============
 
-Four unit benches in ``tests/unit/`` drive one part of the RTL alone: the front end
+Five unit benches in ``tests/unit/`` drive one part of the RTL alone: the front end
 (``front/run.sh``), the vertex loop (``loop/run.sh``), the fit lanes and solver against vectors
-from the reference model (``fit_solver/run_fit_solver.py``), and the APB registers and both
-crossings with a stub core (``make -C tests/unit/apb``). ``make unit`` runs all four, each into
-its own log in ``build/unit``, and fails if any of them fails. CI runs it as the step ``unit``.
-Sign-off judges only the top-level testbench. All four passed in ``make unit`` on the RTL of commit
-``664c1bc``.
+from the reference model (``fit_solver/run_fit_solver.py``), the APB registers and both
+crossings with a stub core (``make -C tests/unit/apb``), and the clock-gated register-file wrappers
+(``macro_gate/run.sh``). ``make unit`` runs all five, each into its own log in ``build/unit``, and
+fails if any of them fails. It also runs ``macro_gate/fails.sh``, which must see the gate bench fail on
+each of its cases. CI runs it as the step ``unit``. Sign-off judges only the top-level testbench.
 
 Release 1.1
 ===========
 
 Release 1.1 makes ``DROPPED`` and ``SPLIT`` saturate and changes ``ID`` (interface description,
-Registers). The RTL and every test change of the release are patches in ``eco/``, which ``make
-eco-source`` applies to a copy of ``rtl/``, ``tb/``, ``model/``, ``tools/`` and ``tests/`` in
-``build/vertex_finder_eco/source/``. The files of release 1.0.1 stay as they are, and its bench still
-runs on its own RTL.
+Registers). It was built as an ECO, with the RTL and test changes as patches on a copy of the
+sources. Those patches are now part of ``rtl/``, ``tb/``, ``model/`` and ``tests/``, so the main
+sources hold release 1.1's function.
 
-- The model in the copy gives the 1.1 counters and ``ID``. ``model/test_vertex_model.py`` gains
+- The model gives the 1.1 counters and ``ID``. ``model/test_vertex_model.py`` has
   ``CounterLimits``, which fails on the 1.0.1 model.
-- The cases that read ``ID`` (``config_changes`` and ``reset_apb``) are generated again in the copy,
-  and ``tools/gen_cases.py --check`` passes there.
-- The top-level testbench takes its case folder from ``+cases=DIR``, so the twelve runs of
-  ``eco/design.json`` read the copy's cases. The bench is otherwise unchanged, and it still runs on
-  both netlists in the gate-level check.
-- The APB unit bench in the copy expects the new ``ID``.
+- The cases that read ``ID`` (``config_changes`` and ``reset_apb``) give 0x56545802.
+- The top-level testbench can take its case folder from ``+cases=DIR``.
+- The APB unit bench expects the new ``ID``.
 
-A counter cannot be driven to 2^32 in simulation. ``tb/counter_limits_tb.sv`` (added by the patch)
-writes the core's counter registers near the top at a quiet cycle and then lets traffic at the ports
-take them across it. It checks ``ID``, one drop to 0xFFFFFFFE, two drops in one cycle at 0xFFFFFFFE
-(which must give 0xFFFFFFFF), two splits across the top of ``SPLIT``, both counters holding through
-more drops and splits, ``EVENTS`` wrapping, the APB side's copies after an APB reset, and a core
-reset clearing the counters. Every check is an APB read. Because it writes into the RTL's registers,
-it cannot run on a netlist or in the sign-off's mutant runs, where the design is flattened and those
-names are gone. ``make check-eco-counters`` runs it on the patched RTL with Verilator, and ``make
-check-eco-counters-fails`` runs it on the RTL of release 1.0.1, where it must fail. It does, with
-nine errors, the first of them ``ID reads 56545801, expected 56545802``. Both run in CI.
+A counter cannot be driven to 2^32 in simulation. ``tb/counter_limits_tb.sv`` writes the core's
+counter registers near the top at a quiet cycle and then lets traffic at the ports take them across
+it. It checks ``ID``, one drop to 0xFFFFFFFE, two drops in one cycle at 0xFFFFFFFE (which must give
+0xFFFFFFFF), two splits across the top of ``SPLIT``, both counters holding through more drops and
+splits, ``EVENTS`` wrapping, the APB side's copies after an APB reset, and a core reset clearing the
+counters. Every check is an APB read. Because it writes into the RTL's registers, it cannot run on a
+netlist or in the sign-off's mutant runs, where the design is flattened and those names are gone.
+``make check-counters`` runs it on ``rtl/`` with Verilator, and ``make check-counters-fails`` runs it
+on a copy of ``rtl/`` with the wrapping counters of release 1.0.1 put back
+(``tests/cases/counter_limits_wrap.patch``), where it must fail. Both run in CI.
 
-The sign-off of the ECO configuration (``signoff/vertex_finder_eco.toml``, run 022) runs the twelve
-runs of the copy's top-level bench on the patched RTL and on both netlists, and draws its mutants and
-measures coverage from the patched RTL with ``tb/vote_swap_tb.sv`` as an extra bench. Its figures are
-given in run 022. The four-state reset check runs on the patched files with the new ``ID``
-(``--id 56545802``).
+Release 1.2
+===========
+
+Release 1.2 changes the layout and power only, so the testbench, its cases and the register-file
+models are those of release 1.1, unchanged. Two changes can touch the function.
+
+- Clock gates on the register files. Each port's clock edge is removed in the cycles whose enable is
+  low. The register-file models do nothing at such an edge and hold their read data, so no port of the
+  block can see the difference. The unit bench ``macro_gate`` runs each wrapper beside the ungated
+  register file for 60,000 random cycles (enables random, in runs, toggling every cycle, read and
+  write of one word together, ``test_enable`` high and low), compares the read data in every cycle,
+  and counts the rising edges of each macro clock against the cycles whose enable or ``test_enable``
+  was high. A gate that is stuck open changes no data, so only the edge count catches it. Its two
+  cases in ``tests/cases/`` (a read gate on the write enable, a write gate always open) must fail. The
+  top-level testbench runs on both netlists in the sign-off's gate-level check, with the kit's gate
+  from Liberty.
+- Spare cells. Their inputs are tied and their outputs open, so they add no path. The chain checks
+  leave the spare flops out and fail if one is found in a chain.
+
+The bench cannot see what the real register file does at an edge whose enable is low, since it
+checks the wrappers against the models. Setup and hold of the enables at the gates are left to the
+sign-off's timing.
 
 Findings without a bench case
 =============================

@@ -29,11 +29,33 @@ route: $(BUILD)/5_route.odb
 # second session applies them to the routed database as it was read. A
 # release ECO (flow/eco.mk) writes its own routed database in its folder and
 # sets RELEASE_ECO, and the stages from the finish on are then run on it.
+# Hold endpoints that the swaps cannot mend then get a buffer each, and only
+# their nets are routed again. The detailed router can stop with DRT-1231 on
+# a pin of an untouched cell, so the pins that it names are added to a list
+# and both sessions run again, with those pins' nets routed again too. The
+# list starts from the pins that earlier runs named (run 024).
+HOLD_ATTEMPTS := 5
+HOLD_UNROUTE  := flow/hold_unroute.txt
+
 ifeq ($(RELEASE_ECO),)
-$(eval $(call stamp,eco,$(BUILD)/5_route.odb flow/eco.tcl $(STAGE_COMMON),$(THREADS)))
+$(eval $(call stamp,eco,$(BUILD)/5_route.odb flow/eco.tcl flow/hold_close.tcl flow/eco_route.tcl $(HOLD_UNROUTE) $(STAGE_COMMON),$(THREADS) $(ROUTE_THREADS) $(HOLD_ATTEMPTS)))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 	$(call run_stage,flow/eco.tcl,5_3_eco)
 	$(call run_stage,flow/eco.tcl,5_3_eco_apply,ECO_APPLY=1)
+	cp $(HOLD_UNROUTE) $(BUILD)/5_3_hold_unroute.txt
+	for attempt in $$(seq $(HOLD_ATTEMPTS)); do \
+	  rm -f $(BUILD)/5_3_hold_placed.odb; \
+	  HOLD_UNROUTE=$(abspath $(BUILD))/5_3_hold_unroute.txt $(OPENROAD) flow/hold_close.tcl 2>&1 \
+	    | tee $(LOGS)/5_3_hold_$$attempt.log || exit 1; \
+	  test -f $(BUILD)/5_3_hold_placed.odb || break; \
+	  ROUTE_STAGE_IN=5_3_hold_placed ROUTE_STAGE_OUT=5_3_eco ROUTE_FILL=0 ROUTE_THREADS=$(ROUTE_THREADS) \
+	    $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_3_hold_route_$$attempt.log && break; \
+	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' \
+	    $(LOGS)/5_3_hold_route_$$attempt.log >> $(BUILD)/5_3_hold_unroute.txt; \
+	  grep -q "DRT-1231" $(LOGS)/5_3_hold_route_$$attempt.log || exit 1; \
+	  test $$attempt -lt $(HOLD_ATTEMPTS) || exit 1; \
+	  echo "hold: attempt $$attempt stopped on DRT-1231, $$(wc -l < $(BUILD)/5_3_hold_unroute.txt) pins listed"; \
+	done
 else
 $(BUILD)/5_3_eco.odb: ;
 endif
@@ -202,7 +224,12 @@ $(REPORTS)/5_1_congestion.png: $(STAMPS)/image_congestion
 	klayout -b -r flow/picture.py -rd boxes=$(REPORTS)/5_1_global_route.congestion -rd picture=congestion \
 	    -rd image=$@ -rd width=$(PICTURE_WIDTH)
 
-.PHONY: image image-clock image-congestion images
+$(eval $(call stamp,image_spares,$(BUILD)/6_final.odb flow/spares_picture.tcl flow/image.py,$(PICTURE_WIDTH)))
+$(REPORTS)/spare_cells.png: $(STAMPS)/image_spares
+	$(call run_stage,flow/spares_picture.tcl,spares_picture,STAGE=6_final)
+	klayout -b -r flow/image.py -rd boxes=$(REPORTS)/spare_cells.boxes -rd image=$@ -rd width=$(PICTURE_WIDTH)
+
+.PHONY: image image-clock image-congestion image-spares images
 image: $(REPORTS)/6_final.png $(REPORTS)/6_final_detail.png
 	cp $(REPORTS)/6_final.png $(PICTURE_DIR)/routed.png
 	cp $(REPORTS)/6_final_detail.png $(PICTURE_DIR)/routed_detail.png
@@ -213,4 +240,7 @@ image-clock: $(REPORTS)/6_final_clock.png
 image-congestion: $(REPORTS)/5_1_congestion.png
 	cp $< $(PICTURE_DIR)/congestion.png
 
-images: image image-clock image-congestion
+image-spares: $(REPORTS)/spare_cells.png
+	cp $< $(PICTURE_DIR)/spare_cells.png
+
+images: image image-clock image-congestion image-spares

@@ -1,7 +1,9 @@
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_stage 5_3_eco_placed.odb
-set report $build/reports/5_3_eco_route
+set stage_in [expr {[info exists ::env(ROUTE_STAGE_IN)] ? $::env(ROUTE_STAGE_IN) : "5_3_eco_placed"}]
+set stage_out [expr {[info exists ::env(ROUTE_STAGE_OUT)] ? $::env(ROUTE_STAGE_OUT) : "5_3_eco"}]
+load_stage $stage_in.odb
+set report $build/reports/${stage_out}_route
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
@@ -26,20 +28,23 @@ if {$violations > 0} { error "eco: the detailed route left $violations violation
 
 # FILL
 # The sites that the removed cells freed get fillers of their own names, so
-# the fillers of the frozen layout keep theirs.
-set fillers [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
-filler_placement -prefix ECO_FILLER_ $fillers
+# the fillers of the frozen layout keep theirs. A database from before the
+# finish stage has no fillers yet and gets none here.
+if {![info exists ::env(ROUTE_FILL)] || $::env(ROUTE_FILL)} {
+    set fillers [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
+    filler_placement -prefix ECO_FILLER_ $fillers
+}
 global_connect
 check_placement -verbose
-write_stage 5_3_eco.odb
+write_stage $stage_out.odb
 
 # TIMING
 # For the log: the finish stage extracts again from the database above.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
+write_spef $build/$stage_out.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_3_eco.spef
+    read_spef -corner $corner $build/$stage_out.spef
 }
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]

@@ -232,7 +232,7 @@ if {[catch {
         set channel [open [file join $power_dir report.json]]
         set report [read $channel]
         close $channel
-        foreach figure {power_mw macro_power_mw} {
+        foreach figure {power_mw macro_power_mw period_ns} {
             set found [regexp -all -inline "\"$figure\": (\[-+0-9.eE\]+)\[,\n\]" $report]
             if {[llength $found] != 2} {
                 error "report.json gives $figure [expr {[llength $found] / 2}] times, not once"
@@ -417,10 +417,12 @@ if {[catch {
             puts [format "%-64s %-8s %9.4f %9.4f %12.4e %12.4e %9.3f %9.3f" \
                 $plain $row_of($name) $read_duty $write_duty $read_toggles $write_toggles $clock_mw $other_mw]
 
-            # Edges that reach a port while its enable is low
+            # Edges that reach a port while its enable is low: all but the
+            # two of each enabled cycle, none once the port's clock is gated.
             set master_name [[[$block findInst $name] getMaster] getName]
-            set read_idle [expr {$read_toggles * (1.0 - $read_duty)}]
-            set write_idle [expr {$write_toggles * (1.0 - $write_duty)}]
+            set cycles_per_s [expr {1e9 / $signoff(period_ns)}]
+            set read_idle [expr {max(0.0, $read_toggles - 2 * $cycles_per_s * $read_duty)}]
+            set write_idle [expr {max(0.0, $write_toggles - 2 * $cycles_per_s * $write_duty)}]
             set idle_edges [list [expr {[lindex $idle_edges 0] + $read_idle}] [expr {[lindex $idle_edges 1] + $write_idle}]]
             set idle_mw [expr {$idle_mw + ($read_idle * [dict get $energy $master_name rclk] + $write_idle * [dict get $energy $master_name wclk]) * 1e-9}]
         }

@@ -26,6 +26,7 @@ run_step skew make check-skew SKEW_DB=$base/6_final.odb \
 run_step top-layer make check-top-layer
 run_step views make check-views
 run_step figures make check-figures
+run_step power make report-power
 run_step power-sources make check-power-sources
 run_step floorplan make check-floorplan CHECK_DB=$base/6_final.odb
 run_step own-fails make check-own-fails
