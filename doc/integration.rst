@@ -357,71 +357,71 @@ their power, the drop that follows from it and the timing of paths that touch th
 Measured figures
 ================
 
-Every figure below comes from the build of release 1.1 (run 022) and its sign-off, with release
-1.0.1's (run 018) beside it where they differ. Rows marked as estimates rest on the register files'
+Every figure below comes from the release build of release 1.2 (run 025) and its sign-off, with
+release 1.1's (run 022) beside it. Rows marked as estimates rest on the register files'
 typical-corner views.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
+     - release 1.2
      - release 1.1
-     - release 1.0.1
      - source
    * - mean insertion delay of ``clk`` at the registers
-     - 303.9 ps at SS, 227.0 ps at TT, 186.2 ps at FF
-     - 303.4, 226.5 and 185.7 ps
+     - 302.5 ps at SS, 226.9 ps at TT, 186.8 ps at FF
+     - 303.9, 227.0 and 186.2 ps
      - sign-off, clocks
    * - mean insertion delay of ``apb_pclk`` at the registers
-     - 208.5 ps at SS, 152.4 ps at TT, 122.2 ps at FF
-     - 207.8, 152.0 and 121.8 ps
+     - 210.3 ps at SS, 154.2 ps at TT, 124.0 ps at FF
+     - 208.5, 152.4 and 122.2 ps
      - sign-off, clocks
    * - ``clk`` insertion range and skew at the registers
-     - skew 49.6 ps at SS and 48.8 ps at FF, range 283.5 to 333.0 ps at SS
-     - 48.4 and 47.6 ps, range 283.1 to 331.5 ps
+     - skew 70.0 ps at SS and 60.9 ps at FF, range 271.5 to 341.5 ps at SS (over the own check's 60 ps at FF, see Open items)
+     - 49.6 and 48.8 ps, range 283.5 to 333.0 ps
      - ``make check-skew`` on the extracted wires
    * - register files' clock advance
-     - 51.6 to 78.3 ps at FF
-     - 51.8 to 77.7 ps
+     - 53.7 to 78.4 ps at FF
+     - 51.6 to 78.3 ps
      - ``make check-skew``
    * - clock-pin slew at TT
-     - 30.2 ps at most
-     - 29.7 ps
+     - 46.0 ps at most
+     - 30.2 ps
      - sign-off, clocks
    * - sign-off
      - SIGNOFF PASS, and the same with ``--release``
      - the same
      - ``signoff run``
    * - setup slack, functional mode
-     - +24.9 ps at SS
-     - +24.8 ps
+     - +32.9 ps at SS
+     - +24.9 ps
      - sign-off, slack
    * - hold slack, functional mode
-     - +4.4 ps at FF
-     - +1.1 ps
+     - +3.7 ps at FF
+     - +4.4 ps
      - sign-off, slack
    * - static IR drop
-     - VDD 1.87%, VSS 1.93% of 0.7 V (estimate)
-     - the same
+     - VDD 0.97%, VSS 0.93% of 0.7 V (estimate)
+     - VDD 1.87%, VSS 1.93%
      - sign-off, ir
    * - drop left to the chip up to the strap ends
-     - VDD 1.13%, VSS 1.07% (estimate)
-     - the same
+     - VDD 2.03%, VSS 2.07% (estimate)
+     - VDD 1.13%, VSS 1.07%
      - 3% less the row above
    * - block current
      - not read from this build
-     - 229 mA on each net (estimate)
+     - not read; 229 mA on each net in release 1.0.1 (estimate)
      - sign-off, ir current map
    * - current per strap end
      - not read from this build
-     - 0.97 mA mean, 1.77 mA at most on VDD and 1.70 mA on VSS (estimate)
+     - not read; 0.97 mA mean in release 1.0.1 (estimate)
      - sign-off, ir current map
    * - power at TT on the workload
-     - 160.2 mW, of which 147.0 mW in the register files (estimate)
-     - the same
+     - 64.6 mW, of which 51.5 mW in the register files (estimate)
+     - 160.2 mW, of which 147.0 mW
      - sign-off, power
    * - SLVT share of the standard cells
-     - 9.19%
+     - 11.56%
      - 9.19%
      - ``make check-slvt``
    * - scan chains
@@ -435,18 +435,59 @@ typical-corner views.
    * - pin spans
      - track A y 74.0 to 140.8 um, track B y 63.6 to 69.9 um, vertex stream y 68.7 to 75.1 um, APB x 108.0
        to 116.6 um, scan and test x 3.1 to 107.9 um, ``clk`` x 112.9 um, ``rst_n`` x 107.9 um
-     - the same (``frozen``)
+     - the same
      - the abstract
+
+ECOs
+====
+
+An ECO is made on the routed database of a released build, which is only read. The base build folder
+holds ``1_synth.v``, ``6_final.odb``, ``6_final.v`` and both SPEF files, and is the main build by
+default, so an ECO on release 1.2 starts from a checkout whose ``make signoff`` has built that
+release. The change is written as patches against ``rtl/`` (and ``tb/``, ``model/``, ``tools/`` or
+``tests/`` where the tests change too), committed in ``eco/``. The sources stay as they are, so that
+make rebuilds the base database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - meaning
+   * - ``ECO_PATCHES``
+     - the patch files. With none, every ECO target stops at once and ``make signoff`` builds no ECO
+   * - ``ECO_NAME``
+     - the ECO's name. Its folder is ``build/vertex_finder_<name>`` and its frozen exceptions are
+       ``signoff/vertex_finder_<name>.except.toml``
+   * - ``ECO_BASE``
+     - the base build folder (default: the main build)
+   * - ``ECO_UNROUTE``
+     - pins (``instance/pin``) whose nets are routed again from the start, where an earlier run stopped
+       on DRT-1231
+
+``make eco-source`` applies the patches to a copy of the sources and ``make eco-synth`` synthesizes
+it with the base design's settings. ``make eco-patch`` derives the netlist changes, ``make eco-place``
+puts them into the base layout, and ``make eco-route`` also routes them, retrying up to five times on
+DRT-1231. Through the repair the cells of the base layout are locked, only the ECO's own cells are
+sized, and the stage stops if a base cell changed master, place or orientation. A new load on a
+critical net of the base layout is therefore not repaired. In a trial on release 1.1's build, such a
+load cost 35 ps of setup, which the ECO would have to answer with its own buffer. ``make
+eco-except`` writes the frozen exceptions and ``make eco-views`` the views of the ECO's final database.
+
+The ECO brings its own sign-off configuration, ``signoff/vertex_finder_<name>.toml``. It includes the
+same limits and sources files as the base, and the ECO's except file. Its ``[frozen]`` table starts
+from the base's ``6_final.odb`` and keeps ports, pins, pin order, outline, placement and the clock tree,
+and its goals bound the ECO itself (cells added, nets routed again, no slack below zero in any mode
+and corner). A metal-only ECO uses the spare groups instead of new cells (specification, Spare cells).
 
 Rebuilding the views
 ====================
 
-The views of release 1.1 are rebuilt from a checkout with ``make eco-views``, which builds release
-1.0.1's database first, and those of release 1.0.1 with ``make final`` and then ``make views``. Each view that a tool
+The views of release 1.2 are rebuilt from a checkout with ``make final`` and then ``make views``.
+Those of releases 1.1 and 1.0.1 are rebuilt in a checkout of their own commits. Each view that a tool
 writes is a stage of its own in ``flow/views.tcl``, and it runs again only when the content of its
 inputs changes. ``make check-views`` reads every view back with the tool that the chip uses for it and
 ends with one verdict line. ``make check-top-layer`` reads the GDS and the abstract of the views
-folder and fails on any shape above M7. ``make signoff`` runs both on the views of each release.
+folder and fails on any shape above M7. ``make signoff`` runs both.
 
 .. list-table::
    :header-rows: 1
@@ -497,17 +538,18 @@ Open items
 - DRC was run by the sign-off on a sample of the die, 66 of 330 windows of 10 um a run. On release 1.0.1's
   GDS, 68 draws in all were clean and reached 314 windows. The 16 others, 15 of them over and between
   the register files at the north and south edges and one the keep-out's, were in no draw, so the
-  whole die has not been shown clean. On release 1.1's GDS, the sign-off's
-  own sample and seeds 1 to 7 were clean and reached 25 of the 29 windows that hold the ECO's cells.
+  whole die has not been shown clean. The command's ASAP7 draw favours windows with more signal
+  wiring, so those over the register files are almost never drawn. On release 1.2's GDS only the
+  sign-off's own sample was drawn, and it was clean.
 - The width of the monitor corridor and the choice of M4 and M6 are the project's, and have not been
   agreed with the chip.
 - Four control mutants are not caught by the top-level testbench alone, and three with the extra
   benches. The verification plan, section Mutants without a test, shows why each of the three is
   equivalent at the ports.
-- Hold at FF inside the block is met by 4.4 ps in release 1.1 (1.1 ps in release 1.0.1). The ECO
-  repaired hold to 5 ps, because its router moved untouched clock wires by up to 2.3 ps (run 020).
-  Flat timing at the chip can show a hold miss inside the block that the block alone does not, and
-  the views have not been timed at a top level here.
-- Of release 1.0.1's 1,869 hold buffers, 1,256 sit on functional data inputs. They come from the spread between
-  the leaves of one clock tree (about 40 ps at SS), which the tree settings that were tried did not
-  reduce (run 015).
+- Hold at FF inside the block is met by 3.7 ps in release 1.2 (4.4 ps in release 1.1). Flat timing at
+  the chip can show a hold miss inside the block that the block alone does not, and the views have not
+  been timed at a top level here.
+- Two of the project's own checks fail on release 1.2: the ``clk`` skew at FF is 60.9 ps against the
+  check's 60 ps, and the APB scan chain ends 0.6 um above the floorplan check's bound (run 025).
+- Of release 1.2's 2,506 hold buffers, 1,778 sit on functional data inputs. They come from the spread
+  between the leaves of the clock tree, which is wider than in release 1.1 and was not reduced.

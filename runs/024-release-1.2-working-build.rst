@@ -49,7 +49,7 @@ link has no logic in it:
    eco: not mended, hold u_core.u_vertex_loop.u_removal.difference[1][167]$_DFFE_PP_/SI -1.5 ps
    eco: not mended, hold u_core.u_front_end.u_ingest.vote_increment[11]$_DFF_P_/SI -0.5 ps
 
-The sign-off of that database (``--out build/signoff/r1``) passed every check but ``slack`` (the same
+The sign-off of that database passed every check but ``slack`` (the same
 two endpoints, -1.479 ps at FF in both modes) and ``record`` (power 64.6 mW against the 160.2 mW of
 release 1.1 in ``runs/signoff.csv``).
 

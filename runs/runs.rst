@@ -195,3 +195,27 @@ register files. Routing overflow and DRC come with the routing stages.
      - 0
      - 0 on the sampled windows, 0 router markers
      - 11,092.6 (sign-off's cell area; 11,085.6 in release 1.0.1)
+   * - 023 power of release 1.1
+     - power by unit and kind and each register-file port's duty, from run 022's sign-off folder; no build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 024 release 1.2 working build
+     - full flow with gated register-file clocks and spare groups; hold at FF -1.5 ps after the route, then the hold-closing stage (+0.8 ps at a target that was 0 by a unit error, +3.7 ps at 5 ps)
+     - +32.9 (sign-off, extracted, SS)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 on the sampled windows, 0 router markers
+     - 11,212.9 (sign-off's cell area)
+   * - 025 release 1.2 build
+     - ``make signoff`` and ``signoff run --release`` from a clean clone of ``8be8d7a``; SIGNOFF PASS, two own checks open
+     - +32.9 (sign-off, extracted, SS; +24.9 in release 1.1)
+     - 0
+     - +3.7 (sign-off, FF; +4.4 in release 1.1)
+     - 0
+     - 0 on the sampled windows, 0 router markers
+     - 11,212.9 (sign-off's cell area; 11,092.6 in release 1.1)

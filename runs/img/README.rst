@@ -3,11 +3,10 @@ Pictures
 
 The pictures of the run records are generated from a build by make and committed here with their
 generators. After a new build the targets below are run again, and each picture then shows that
-build. ``routed.png``, ``routed_detail.png`` and ``eco_cells.png`` show the final database of
-release 1.1, written by ``make image BUILD=build/vertex_finder_eco RELEASE_ECO=1`` and ``make
-eco-image`` on the ECO build of run 020 (attempt d), which has the same final database as run 022.
-``clock_tree.png`` and ``congestion.png`` come from the release build of run 017, and ``make
-images`` on the build of run 018 wrote the same files, byte for byte.
+build. ``routed.png``, ``routed_detail.png``, ``clock_tree.png``, ``congestion.png`` and
+``spare_cells.png`` show release 1.2, written by ``make images`` in the release build of run 025.
+``eco_cells.png`` shows the ECO of release 1.1 (run 020, attempt d), written by ``make eco-image``
+at commit ``b8a0b4d``.
 
 .. list-table::
    :header-rows: 1
@@ -47,13 +46,18 @@ images`` on the build of run 018 wrote the same files, byte for byte.
      - the ECO's final database and its record of changes
      - the cells that the ECO of release 1.1 added (cyan, each drawn 1 um square), register files,
        keep-out and corridor
+   * - ``spare_cells.png``
+     - ``make image-spares``
+     - ``flow/spares_picture.tcl``, ``flow/image.py``
+     - final database
+     - the 40 spare groups (cyan, each grown by 1 um), register files, keep-out and corridor
    * - ``placement.png``
      - ``make place``
      - ``flow/image.tcl``, ``flow/image.py``
      - repaired placement of run 008
      - cells, register files, blockages, M6 and M7 straps and pins
 
-``make images`` runs the three targets of the final pictures.
+``make images`` runs the four targets of the final pictures.
 
 Notes on reading them:
 
