@@ -11,7 +11,7 @@ Clock tree
 
 The tree stage takes the 48 macro clock gates' clock pins off the clock net before the tree is built
 and hangs them back on the register tree with a tap and a large buffer each pair, as it hung the
-register files' clock pins before. The lead of the register files over the registers that drive them
+register files' clock pins before. The advance of the register files' clocks over the registers that drive them
 came out as in release 1.0.1 (49 to 66 ps at FF), with three rounds of tap moves.
 
 .. code-block:: text

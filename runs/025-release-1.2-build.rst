@@ -89,7 +89,7 @@ Figures
    * - ``clk`` skew at FF (``make check-skew``)
      - 48.8 ps
      - 60.9 ps
-   * - register files' lead at FF
+   * - register files' clock advance at FF
      - 51.6 to 78.3 ps
      - 53.7 to 78.4 ps
    * - hold buffers
