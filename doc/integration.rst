@@ -228,8 +228,7 @@ join the straps only at their ends, and the block's drop was analysed with a sou
 
 The grid below M7 has the kit's M1 and M2 rails, M5 straps at 5.4 um (1.08 um over the register files)
 and 32 pairs of horizontal M6 straps. The strap counts were set from a drop estimate with sources at
-the strap ends (run 011). The Vertex finder specification, section Floorplan and power grid, still
-gives the first counts of 12 M7 and 8 M6 pairs.
+the strap ends (run 011).
 
 The current per strap end and the drop come from the sign-off's static analysis at the typical corner
 (0.7 V) with the workload's activity. Its sources are the feed points listed in the sign-off

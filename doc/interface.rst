@@ -187,7 +187,8 @@ changes nothing, and a refused read returns 0. ``apb_pstrb`` selects the bytes w
    * - 0x004
      - ``COMMIT``
      - RW
-     - 0 write 1 to send the shadow set to the core. Reads 1 while a transfer is waiting or under way
+     - 0 write 1 to send the shadow set to the core. Reads 1 while a transfer is waiting or under way.
+       After an APB reset it can read 1 until a transfer that was under way has finished
      - 0
    * - 0x008
      - ``D0_MAX``
@@ -258,8 +259,14 @@ request for the configuration after a core reset is being answered. An APB reset
 the last committed set, so a core reset after it gives the core the reset values, not the set that it
 was running, until the next commit. The counters from 0x040 are the core's, copied
 to the APB side after every event. An event counts as completed when its last vertex word (or its null
-word) has moved on the vertex stream. The counters return to 0 on a core reset, and the copy on the APB
-side changes after the next event. An APB reset sets the APB side's copy to 0 until the next event.
+word) has moved on the vertex stream. The copy is loaded within ten ``apb_pclk`` cycles after the event
+completes. The copy holds the core's counts when it is loaded, so ``DROPPED`` and ``SPLIT`` can include
+drops of the event being taken and splits of the event being searched. The counters return to 0 on a
+core reset, and the copy on the APB side changes after the next event. A core reset up to ten
+``apb_pclk`` cycles after an event completes can stop that event's copy, which then keeps its earlier
+value until the next event. An APB reset sets the APB side's copy to 0 until the next event. A copy
+that is under way when ``apb_presetn`` falls lands after the reset, so the copy can show the counts of
+an event that completed up to ten ``apb_pclk`` cycles before it.
 
 ``EVENTS`` wraps from 0xFFFFFFFF to 0, so that software can take differences of it. ``DROPPED`` and
 ``SPLIT`` saturate. Each holds at 0xFFFFFFFF once it gets there, until the next core reset, and an
@@ -305,7 +312,10 @@ Where requests meet
    * - an APB reset (``apb_presetn`` low) alone
      - the APB registers return to their reset values. ``apb_pready`` falls in the cycle in which
        ``apb_presetn`` falls and no access completes until the registers have left reset. The core keeps
-       its configuration and goes on. A configuration transfer under way completes with the data it had
+       its configuration and goes on. A configuration transfer under way completes with the data it had.
+       A transfer is under way from the ``apb_pclk`` edge after its ``COMMIT`` write. An APB reset before
+       that edge drops the commit, and the core keeps its set. A commit that is still held when
+       ``apb_presetn`` falls is dropped
    * - an APB access under way when ``apb_presetn`` falls
      - it waits (``apb_pready`` low) until the registers have left reset, then completes on the reset
        values

@@ -404,6 +404,10 @@ start. Both run while the next peak search reads the histogram, so neither adds 
 event needs at most 6 x 104 cycles plus the last fit and solve (45) and the 32-cycle clear of its copy,
 701 cycles against 756.
 
+``FIT_LANES`` may also be 3. A row of a accepted tracks then drains in ceil(a/3) cycles, and the
+worst-case iteration takes 95 cycles. With 3 lanes only the loop's unit bench has run (run 028), and
+the release is built and signed off with 2.
+
 Event boundary
 --------------
 

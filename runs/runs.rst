@@ -235,3 +235,11 @@ register files. Routing overflow and DRC come with the routing stages.
      - 0
      - 0 on the sampled windows, 0 router markers
      - 11,126.5 (sign-off's cell area; 11,212.9 in release 1.2)
+   * - 028 vertex loop with three fit lanes
+     - loop unit bench with ``FIT_LANES`` = 3 in a scratch copy; no synthesis or layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
