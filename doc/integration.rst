@@ -152,9 +152,11 @@ Port budgets
 
 Each budget is the part of the clock period that the logic outside the block may use. It counts from
 the clock edge at the mean clock arrival of the block's own registers in that domain, at each corner.
-In the SDC this is a ``-reference_pin`` on the register nearest that mean. The chip's clock tree must
-therefore deliver the edge to the neighbouring block's registers at the same time as to this block's
-mean register arrival, to within the clock uncertainty below.
+In the SDC this is a ``-reference_pin`` on the register nearest that mean, chosen on the extracted
+wires. In release 1.2.1 these are ``u_core.g_fit[0].u_fit_lane.q_3[7]$_DFF_P_/CLK`` for ``clk`` and
+``u_apb_registers.image_weight[58]$_SDFFE_PN1P_/CLK`` for ``apb_pclk`` (run 029). The chip's clock tree
+must therefore deliver the edge to the neighbouring block's registers at the same time as to this
+block's mean register arrival, to within the clock uncertainty below.
 
 .. list-table::
    :header-rows: 1

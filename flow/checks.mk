@@ -54,11 +54,12 @@ check-top-layer:
 FIGURES_DB        ?= $(BUILD)/6_final.odb
 FIGURES_SPEF_SLOW ?= $(BUILD)/6_final_slow.spef
 FIGURES_SPEF_FAST ?= $(BUILD)/6_final_fast.spef
+FIGURES_VIEWS_SDC ?= $(VIEWS_DIR)/$(DESIGN)_func.sdc
 
 check-figures:
 	$(call check_log,figures,DB=$(FIGURES_DB) FLOW_VARS=$(CHECK_FLOW_VARS) SDC_FILE=$(CHECK_SDC) \
 	    SPEF_SLOW=$(abspath $(FIGURES_SPEF_SLOW)) SPEF_FAST=$(abspath $(FIGURES_SPEF_FAST)) \
-	    $(CHECK_OPENROAD) scripts/target_figures.tcl,target_figures)
+	    VIEWS_SDC=$(abspath $(FIGURES_VIEWS_SDC)) $(CHECK_OPENROAD) scripts/target_figures.tcl,target_figures)
 
 # Each hand-off view is read by the tool that the chip uses for it, against
 # the final database. Missing views fail the check, so nothing is built here.
@@ -123,7 +124,8 @@ report-power:
 CASES     := $(CHECKS_DIR)/cases
 OWN_CASES := $(sort $(wildcard tests/cases/reset_x_*.py tests/cases/top_layer_*.py tests/cases/top_layer_*.lef \
                                tests/cases/slvt_*.tcl tests/cases/skew_*.tcl tests/cases/scan_*.tcl \
-                               tests/cases/view_readback_*.py tests/cases/figures_*.tcl tests/cases/power_*.py))
+                               tests/cases/view_readback_*.py tests/cases/figures_*.tcl tests/cases/figures_*.sdc \
+                               tests/cases/power_*.py))
 
 define case_command
 $(if $(filter tests/cases/reset_x_%,$(1)),\
@@ -140,8 +142,9 @@ $(if $(filter tests/cases/slvt_%,$(1)),\
 $(if $(filter tests/cases/skew_%,$(1)),\
   DB=$(SKEW_DB) DAMAGE=$(1) $(SKEW_ENV) $(CHECK_OPENROAD) scripts/clock_skew.tcl,\
 $(if $(filter tests/cases/figures_%,$(1)),\
-  DB=$(FIGURES_DB) DAMAGE=$(abspath $(1)) FLOW_VARS=$(CHECK_FLOW_VARS) SDC_FILE=$(CHECK_SDC) \
+  DB=$(FIGURES_DB) FLOW_VARS=$(CHECK_FLOW_VARS) SDC_FILE=$(CHECK_SDC) \
       SPEF_SLOW=$(abspath $(FIGURES_SPEF_SLOW)) SPEF_FAST=$(abspath $(FIGURES_SPEF_FAST)) \
+      $(if $(filter %.sdc,$(1)),VIEWS_SDC=$(abspath $(1)),DAMAGE=$(abspath $(1)) VIEWS_SDC=$(abspath $(FIGURES_VIEWS_SDC))) \
       $(CHECK_OPENROAD) scripts/target_figures.tcl,\
 $(if $(filter tests/cases/power_%,$(1)),\
   $(PYTHON_EXE) $(1) $(POWER_RUN) $(CASES)/$(notdir $(1:.py=)) && \

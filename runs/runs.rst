@@ -243,3 +243,11 @@ register files. Routing overflow and DRC come with the routing stages.
      - 
      - 
      - 
+   * - 029 port figures on the extracted arrivals
+     - rebuild of release 1.2.1 to its views (final database ``720766da``); ``make check-figures`` with the parasitics read before the constraints
+     - +37.9 (track inputs, ``make check-figures``, SS)
+     - 0
+     - +6.1 (track inputs, ``make check-figures``, FF)
+     - 0
+     - 
+     - 

@@ -24,24 +24,66 @@ proc fail {text} {
 }
 
 if {[catch {
-    foreach name {DB SDC_FILE FLOW_VARS SPEF_SLOW SPEF_FAST} {
+    foreach name {DB SDC_FILE FLOW_VARS SPEF_SLOW SPEF_FAST VIEWS_SDC} {
         if {![info exists ::env($name)] || ![file isfile $::env($name)]} { error "no file in $name" }
     }
     source $::env(FLOW_VARS)
 
-    # DESIGN, CONSTRAINTS AND PARASITICS
+    # DESIGN, PARASITICS AND CONSTRAINTS
+    # The parasitics come first, as in sign-off and the views stage, since the
+    # constraints pick the budgets' reference register from the arrivals.
     define_corners slow fast
     foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
     foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
     read_db $::env(DB)
     if {[info exists ::env(DAMAGE)]} { source $::env(DAMAGE) }
+    read_spef -corner slow $::env(SPEF_SLOW)
+    read_spef -corner fast $::env(SPEF_FAST)
     set ::SIGNOFF_MODE func
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
-    read_spef -corner slow $::env(SPEF_SLOW)
-    read_spef -corner fast $::env(SPEF_FAST)
     report_tns
+
+    # REFERENCE REGISTERS
+    # Each clock's port budgets must count from one register clock pin, the
+    # same as in the written functional view.
+    proc reference_pins {file} {
+        set pins {}
+        set channel [open $file r]
+        foreach line [split [read $channel] \n] {
+            if {![regexp {^set_(input|output)_delay } $line] || ![string match *-reference_pin* $line]} continue
+            if {![regexp -- {-clock \[get_clocks (?:\{([^\}]*)\}|([^\]\s]+))\]} $line -> braced bare]} {
+                close $channel
+                error "unparsed line in $file: $line"
+            }
+            set clock $braced$bare
+            if {![regexp -- {-reference_pin \[get_pins (?:\{([^\}]*)\}|([^\]\s]+))\]} $line -> braced bare]} {
+                close $channel
+                error "unparsed line in $file: $line"
+            }
+            set pin $braced$bare
+            if {![dict exists $pins $clock] || $pin ni [dict get $pins $clock]} { dict lappend pins $clock $pin }
+        }
+        close $channel
+        return $pins
+    }
+    set written [file tempfile written_sdc]
+    close $written
+    write_sdc -no_timestamp $written_sdc
+    set measured [reference_pins $written_sdc]
+    file delete $written_sdc
+    set viewed [reference_pins $::env(VIEWS_SDC)]
+    foreach clock {clk pclk} {
+        set pins [expr {[dict exists $measured $clock] ? [dict get $measured $clock] : {}}]
+        set view_pins [expr {[dict exists $viewed $clock] ? [dict get $viewed $clock] : {}}]
+        puts "reference_pin: $clock, [join $pins {, }]; written view: [join $view_pins {, }]"
+        if {[llength $pins] != 1} {
+            fail "$clock budgets count from [llength $pins] reference pins, 1 expected"
+        } elseif {$pins ne $view_pins} {
+            fail "$clock budgets count from $pins, the written view from $view_pins"
+        }
+    }
 
     set block [ord::get_db_block]
     set unit [expr {double([$block getDbUnitsPerMicron])}]

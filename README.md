@@ -28,6 +28,9 @@ hold closing stage repeats on each route's extraction until no endpoint is under
 `make signoff` ran once from a clean clone of `8d22b4e` with an empty `build/`, alone on the
 machine (run 027): `signoff run` gave SIGNOFF PASS (29 checks passed, 5 not applicable) and all 12 own checks passed, 13 of 13 steps. `signoff run --release` then gave SIGNOFF PASS.
 The figures below come from run 027, release 1.2's from run 025 and release 1.1's from run 022.
+The port figures in Targets and results come from run 029: `make check-figures` on a rebuild of
+release 1.2.1's final database (same checksum, `720766da`), with the parasitics read before the
+constraints, so that each clock's budgets count from the register of the written SDC view.
 
 | release 1.1 (run 022), 1.2 (run 025) and 1.2.1 (run 027) | 1.1 | 1.2 | 1.2.1 |
 |---|---|---|---|
@@ -99,13 +102,13 @@ same figures of release 1.1 are in run 022.
 | power | at most 90 mW at TT on the workload bench (release 1.2's goal) | 64.5 mW, of which 51.5 mW in the register files (35.2 mW fixed `macro_mw`, 13.1 mW clock pins), 4.8 mW clock tree, 5.0 mW registers, 0.03 mW hold cells (estimate); 64.6 mW in release 1.2, 160.2 mW in release 1.1 | sign-off `power` and `goals`; `make report-power` |
 | core clock, setup, func mode | 841.7 MHz, slack >= 0 at SS, TT and FF | SS +37.7 ps, TT +223.9 ps, FF +306.1 ps; TNS 0 | sign-off `slack` |
 | hold, func mode | slack >= 0 | SS +18.9 ps, TT +10.9 ps, FF +6.2 ps; TNS 0 | sign-off `slack` |
-| APB clock, 100 MHz, asynchronous to the core clock | slack >= 0; crossings through synchronizers or handshakes only | `pclk` paths: setup +1,032.3 ps at SS, hold +5.5 ps at FF; crossings all of the listed schemes | `make check-figures`; sign-off `crossings` |
+| APB clock, 100 MHz, asynchronous to the core clock | slack >= 0; crossings through synchronizers or handshakes only | `pclk` paths: setup +1,032.3 ps at SS, hold +7.2 ps at FF (run 029); crossings all of the listed schemes | `make check-figures`; sign-off `crossings` |
 | scan shift mode, 100 MHz | setup and hold >= 0 | setup SS +950.8 ps; hold FF +6.2 ps | sign-off `slack` |
 | clock uncertainty and OCV | setup 36 ps (`clk`) and 300 ps (`apb_pclk`), hold 8 ps; 5% OCV | as applied: setup 36 and 300 ps, hold 8 ps on both clocks; cell and net derates 0.95 early and 1.05 late, 0.90 and 1.10 on the register files' delays and 1.10 on their checks, at every corner and in both modes | constraints, sections CORE CLOCK, APB CLOCK and DERATES; sign-off `sdc` |
-| track streams, port budget | 420 ps outside the block; slack >= 0 | inputs: setup +38.6 ps at SS, hold +6.3 ps at FF; `track_a_ready`, `track_b_ready`: setup +209.7 ps, hold +58.8 ps (release 1.2: inputs +34.5 and +9.2 ps) | `make check-figures` |
-| vertex stream, port budget | 600 ps outside the block; slack >= 0 | `vertex_ready`: setup +70.8 ps, hold +38.8 ps; outputs: setup +236.4 ps, hold +51.6 ps (release 1.2: `vertex_ready` +88.5 and +12.7 ps) | `make check-figures` |
-| APB, port budget | 4.0 ns outside the block; slack >= 0 | inputs: setup +1,032.3 ps, hold +5.5 ps; outputs: setup +1,032.3 ps, hold +32.1 ps (release 1.2: inputs' hold +8.5 ps) | `make check-figures` |
-| scan and test ports, func mode | 300 ps; slack >= 0 | inputs: setup +535.5 ps, hold +8.4 ps; outputs: setup +617.7 ps, hold +50.0 ps | `make check-figures` |
+| track streams, port budget | 420 ps outside the block; slack >= 0 | inputs: setup +37.9 ps at SS, hold +6.1 ps at FF; `track_a_ready`, `track_b_ready`: setup +210.5 ps, hold +59.0 ps (run 029) | `make check-figures` |
+| vertex stream, port budget | 600 ps outside the block; slack >= 0 | `vertex_ready`: setup +70.1 ps, hold +38.6 ps; outputs: setup +237.1 ps, hold +51.8 ps (run 029) | `make check-figures` |
+| APB, port budget | 4.0 ns outside the block; slack >= 0 | inputs: setup +1,032.3 ps, hold +7.2 ps; outputs: setup +1,032.3 ps, hold +32.1 ps (run 029) | `make check-figures` |
+| scan and test ports, func mode | 300 ps; slack >= 0 | inputs: setup +534.8 ps, hold +8.3 ps; outputs: setup +618.4 ps, hold +50.1 ps (run 029) | `make check-figures` |
 | port registers' skew | at most 59.4 ps (`clk`) in func mode | `clk` 12.5 ps at FF, 17.6 ps at SS; 0 port registers over | sign-off `clocks` |
 | clock tree | clock-pin slew at TT <= 60 ps | slew 52.3 ps (46.0 ps in release 1.2); `clk` skew 36.0 ps at SS and 28.7 ps at FF on the extracted wires (own check 60 ps at FF; release 1.2: 70.0 and 60.9 ps); register files 44.2 to 72.7 ps ahead at FF | sign-off `clocks` and `make check-skew` |
 | fit accumulators | each 48-bit add in one core cycle | no multicycle exception; setup +173.9 ps at SS on the sum registers | `make check-figures` |
@@ -173,10 +176,8 @@ Open:
   `u_config_core.config_pending[100]`, under the 60 ps limit. The pending bank's 211 registers
   lie across the die on nine leaves of their own gate's tree; the tree stage does not bound a
   leaf's slew itself
-- port slack moved both ways with the new tree, all above zero: hold at the track streams' inputs
-  +9.2 -> +6.3 ps and at the APB inputs +8.5 -> +5.5 ps, setup at `vertex_ready` +88.5 -> +70.8 ps,
-  and hold at `vertex_ready` +12.7 -> +38.8 ps, setup at the track inputs +34.5 -> +38.6 ps (run 025
-  against run 027)
+- hold at the track streams' inputs reads +6.1 ps at FF in `make check-figures` (run 029), 0.1 ps
+  under the sign-off's worst func hold at FF (+6.2 ps, run 027); the difference was not traced
 - the tree builder's fanout bound is set with `set_max_fanout` in the tree stage's session, since
   the builder has no option of its own for it; the bound is not in the constraints, and later stages
   read the SDC without it
