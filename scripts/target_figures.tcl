@@ -53,16 +53,11 @@ if {[catch {
         set channel [open $file r]
         foreach line [split [read $channel] \n] {
             if {![regexp {^set_(input|output)_delay } $line] || ![string match *-reference_pin* $line]} continue
-            if {![regexp -- {-clock \[get_clocks (?:\{([^\}]*)\}|([^\]\s]+))\]} $line -> braced bare]} {
+            if {![regexp -- {-clock \[get_clocks \{?([^\s\}]+?)\}?\] .*-reference_pin \[get_pins \{?([^\s\}]+?)\}?\]} \
+                    $line -> clock pin]} {
                 close $channel
                 error "unparsed line in $file: $line"
             }
-            set clock $braced$bare
-            if {![regexp -- {-reference_pin \[get_pins (?:\{([^\}]*)\}|([^\]\s]+))\]} $line -> braced bare]} {
-                close $channel
-                error "unparsed line in $file: $line"
-            }
-            set pin $braced$bare
             if {![dict exists $pins $clock] || $pin ni [dict get $pins $clock]} { dict lappend pins $clock $pin }
         }
         close $channel
