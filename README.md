@@ -178,6 +178,12 @@ Open:
   leaf's slew itself
 - hold at the track streams' inputs reads +6.1 ps at FF in `make check-figures` (run 029), 0.1 ps
   under the sign-off's worst func hold at FF (+6.2 ps, run 027); the difference was not traced
+- in the written shift-mode SDC view the budgets count from a spare flop's clock pin
+  (`spare_6_flop_1/CLK`, `clk`) and from a synchronizer's first stage
+  (`u_config_apb.u_wanted_sync.sync_stage1$_SDFF_PN0_/CLK`, `apb_pclk`). The constraints pick the
+  register nearest the mean arrival from every register clock pin, spares and synchronizers
+  included, so an ECO that uses that spare would move the shift budgets' reference. The functional
+  view is not affected (run 029)
 - the tree builder's fanout bound is set with `set_max_fanout` in the tree stage's session, since
   the builder has no option of its own for it; the bound is not in the constraints, and later stages
   read the SDC without it
