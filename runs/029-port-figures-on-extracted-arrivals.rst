@@ -88,6 +88,11 @@ The ``clk`` port figures moved by 0.8 ps at most. The APB inputs' hold moved by 
 difference in clock arrival at FF between the two ``pclk`` reference registers. The fit accumulators (+173.9 ps) and every other figure of the
 script are unchanged. All port figures stay positive.
 
+The written shift-mode view (from the same ``make views``) counts its budgets from
+``spare_6_flop_1/CLK`` (``clk``) and ``u_config_apb.u_wanted_sync.sync_stage1$_SDFF_PN0_/CLK``
+(``pclk``), a spare flop and a synchronizer's first stage. The check compares the functional view
+only.
+
 The track inputs' hold at FF now reads +6.1 ps, 0.1 ps under the sign-off's worst func hold at FF
 (+6.2 ps, run 027). The sign-off's own reference registers were not read, so the difference is not
 traced.
