@@ -261,7 +261,7 @@ was running, until the next commit. The counters from 0x040 are the core's, copi
 to the APB side after every event. An event counts as completed when its last vertex word (or its null
 word) has moved on the vertex stream. The copy is loaded within ten ``apb_pclk`` cycles after the event
 completes. For an event that completes after ``apb_presetn`` falls, or less than ten ``apb_pclk`` cycles
-before, it is loaded by the eleventh ``apb_pclk`` edge after ``apb_presetn`` rises, if that is later.
+before, it is loaded by the eleventh ``apb_pclk`` edge after ``apb_presetn`` rises, if that is later (run 030).
 The copy holds the core's counts when it is loaded, so ``DROPPED`` and ``SPLIT`` can include
 drops of the event being taken and splits of the event being searched. The counters return to 0 on a
 core reset, and the copy on the APB side changes after the next event. A core reset before an

@@ -251,3 +251,11 @@ register files. Routing overflow and DRC come with the routing stages.
      - 0
      - 
      - 
+   * - 030 counter copy across an APB reset
+     - status handshake units alone, 1,000 random cases in a scratch simulation; no synthesis or layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
