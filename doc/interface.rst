@@ -261,14 +261,14 @@ was running, until the next commit. The counters from 0x040 are the core's, copi
 to the APB side after every event. An event counts as completed when its last vertex word (or its null
 word) has moved on the vertex stream. The copy is loaded within ten ``apb_pclk`` cycles after the event
 completes. For an event that completes after ``apb_presetn`` falls, or less than ten ``apb_pclk`` cycles
-before, it is loaded by the eleventh ``apb_pclk`` edge after ``apb_presetn`` rises, if that is later (run 030).
-The copy holds the core's counts when it is loaded, so ``DROPPED`` and ``SPLIT`` can include
+before, it is loaded by the eleventh ``apb_pclk`` edge after ``apb_presetn`` rises, if that is later
+(run 030). The copy holds the core's counts when it is loaded, so ``DROPPED`` and ``SPLIT`` can include
 drops of the event being taken and splits of the event being searched. The counters return to 0 on a
 core reset, and the copy on the APB side changes after the next event. A core reset before an
 event's copy is loaded can stop that copy, which then keeps its earlier value until the next event. An
 APB reset sets the APB side's copy to 0 until the next event. A copy that is under way when
 ``apb_presetn`` falls lands after the reset, so the copy can show the counts of an event that completed
-up to ten ``apb_pclk`` cycles before it.
+before it.
 
 ``EVENTS`` wraps from 0xFFFFFFFF to 0, so that software can take differences of it. ``DROPPED`` and
 ``SPLIT`` saturate. Each holds at 0xFFFFFFFF once it gets there, until the next core reset, and an
