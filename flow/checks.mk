@@ -168,48 +168,82 @@ check-own-fails:
 	  grep -q ": FAIL " $(CASES)/$$name.log || { echo "$$name: the check stopped without a finding"; exit 1; }; \
 	  echo "$$name: $$(grep -h ': FAIL ' $(CASES)/$$name.log | head -n 1)";)
 
-# COUNTER LIMITS
-# The bench preloads DROPPED and SPLIT near the top by a write into the RTL's
-# registers, which the netlists and the mutant runs do not have, so it runs
-# here on the RTL alone. With the wrapping counters of release 1.0.1 put back
-# by the case patch, it must fail.
-COUNTER_MODELS := tests/unit/ICGx1_ASAP7_75t_R.sv $(sort $(wildcard tb/macros/*.v))
-COUNTER_CASE   := tests/cases/counter_limits_wrap.patch
-# The RTL is listed by the shell, since the case's copy is made in the same recipe.
-counter_rtl     = $(1)/$(DESIGN)_pkg.sv $$(ls $(1)/*.sv | grep -v '_pkg\.sv$$')
+# OWN BENCHES ON THE RTL
+# A bench here builds with Verilator from the RTL in a folder, the clock-gate
+# model and the register-file models, and runs from its build folder.
+BENCH_MODELS := tests/unit/ICGx1_ASAP7_75t_R.sv $(sort $(wildcard tb/macros/*.v))
+# The RTL is listed by the shell, since a case's copy is made in the same recipe.
+bench_rtl     = $(1)/$(DESIGN)_pkg.sv $$(ls $(1)/*.sv | grep -v '_pkg\.sv$$')
 
-define counter_bench
+# 1 the RTL folder, 2 the build folder, 3 the bench's top, 4 its plusargs
+define rtl_bench
 	@mkdir -p $(2)
-	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module counter_limits_tb \
-	    --Mdir $(2) -o counter_limits_tb $(COUNTER_MODELS) $(call counter_rtl,$(1)) \
-	    tb/counter_limits_tb.sv > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
-	(cd $(2) && timeout 300 ./counter_limits_tb > run.log 2>&1) || true
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(3) \
+	    --Mdir $(2) -o $(3) $(BENCH_MODELS) $(call bench_rtl,$(1)) \
+	    tb/$(3).sv > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
+	(cd $(2) && timeout 300 ./$(3) $(4) > run.log 2>&1) || true
 	grep -h "BENCH" $(2)/run.log || true
 endef
 
 # A run passes on its BENCH PASS line with no error line before it.
 bench_passed = grep -qx "BENCH PASS" $(1) && ! grep -q "^ERROR\|BENCH FAIL\|%Error" $(1)
 
+# 1 the bench's name, 2 the build folder, 3 the bench's top, 4 its plusargs
+define rtl_bench_passes
+	$(call rtl_bench,rtl,$(2),$(3),$(4))
+	@if $(call bench_passed,$(2)/run.log); then \
+	  echo "$(1): PASS"; \
+	else \
+	  echo "$(1): FAIL, see $(2)/run.log"; exit 1; \
+	fi
+endef
+
+# 1 the case's name, 2 its patch, 3 the build folder, 4 the bench's top, 5 its
+# plusargs, 6 the pattern of the error lines that count as a finding. A build
+# error must not count as the expected failure, so the bench has to run and
+# report such a line.
+define rtl_bench_fails
+	rm -rf $(3)
+	@mkdir -p $(3)
+	cp -r rtl $(3)/rtl
+	patch -p1 -d $(3) --no-backup-if-mismatch < $(2)
+	$(call rtl_bench,$(3)/rtl,$(3)/bench,$(4),$(5))
+	@if $(call bench_passed,$(3)/bench/run.log); then \
+	  echo "$(1): the bench passed the patched RTL"; exit 1; \
+	fi
+	@grep -q "^ERROR: $(6)" $(3)/bench/run.log || \
+	  { echo "$(1): the bench stopped without a finding"; exit 1; }
+	@grep -m 3 "^ERROR" $(3)/bench/run.log | sed "s/^/$(1): /"
+endef
+
+# COUNTER LIMITS
+# The bench preloads DROPPED and SPLIT near the top by a write into the RTL's
+# registers, which the netlists and the mutant runs do not have, so it runs
+# here on the RTL alone. With the wrapping counters of release 1.0.1 put back
+# by the case patch, it must fail.
+COUNTER_CASE    := tests/cases/counter_limits_wrap.patch
+COUNTER_FINDING := .*\(DROPPED\|SPLIT\) reads
+
 .PHONY: check-counters check-counters-fails
 check-counters:
-	$(call counter_bench,rtl,$(CHECKS_DIR)/counters)
-	@if $(call bench_passed,$(CHECKS_DIR)/counters/run.log); then \
-	  echo "counter_limits: PASS"; \
-	else \
-	  echo "counter_limits: FAIL, see $(CHECKS_DIR)/counters/run.log"; exit 1; \
-	fi
+	$(call rtl_bench_passes,counter_limits,$(CHECKS_DIR)/counters,counter_limits_tb,)
 
-# A build error must not count as the expected failure, so the bench has to
-# run and report a wrong DROPPED or SPLIT.
 check-counters-fails:
-	rm -rf $(CHECKS_DIR)/counters_wrap
-	@mkdir -p $(CHECKS_DIR)/counters_wrap
-	cp -r rtl $(CHECKS_DIR)/counters_wrap/rtl
-	patch -p1 -d $(CHECKS_DIR)/counters_wrap --no-backup-if-mismatch < $(COUNTER_CASE)
-	$(call counter_bench,$(CHECKS_DIR)/counters_wrap/rtl,$(CHECKS_DIR)/counters_wrap/bench)
-	@if $(call bench_passed,$(CHECKS_DIR)/counters_wrap/bench/run.log); then \
-	  echo "counter_limits_wrap: the bench passed the wrapping counters"; exit 1; \
-	fi
-	@grep -q "^ERROR: .*\(DROPPED\|SPLIT\) reads" $(CHECKS_DIR)/counters_wrap/bench/run.log || \
-	  { echo "counter_limits_wrap: the bench stopped without a counter finding"; exit 1; }
-	@grep -m 3 "^ERROR" $(CHECKS_DIR)/counters_wrap/bench/run.log | sed "s/^/counter_limits_wrap: /"
+	$(call rtl_bench_fails,counter_limits_wrap,$(COUNTER_CASE),$(CHECKS_DIR)/counters_wrap,counter_limits_tb,,$(COUNTER_FINDING))
+
+# STATUS AFTER BOTH RESETS
+# The design's bench with the case reset_status, which also runs as an extra
+# bench in the sign-off's coverage and mutant runs. With the status request
+# set instead of cleared in a core reset, a transfer that no event started
+# brings back the counts that an APB reset cleared, and it must fail on a
+# read of EVENTS (0x040), DROPPED (0x044) or SPLIT (0x048).
+STATUS_ARGS    := +test=reset_status +cases=$(abspath tests/cases)
+STATUS_FAULT   := status_request_set_in_reset
+STATUS_FINDING := record [0-9]*: read of 04[048] gave
+
+.PHONY: check-status-reset check-status-reset-fails
+check-status-reset:
+	$(call rtl_bench_passes,status_reset,$(CHECKS_DIR)/status_reset,vertex_finder_tb,$(STATUS_ARGS))
+
+check-status-reset-fails:
+	$(call rtl_bench_fails,$(STATUS_FAULT),tests/cases/$(STATUS_FAULT).patch,$(CHECKS_DIR)/$(STATUS_FAULT),vertex_finder_tb,$(STATUS_ARGS),$(STATUS_FINDING))

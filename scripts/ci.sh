@@ -19,6 +19,8 @@ start_step function signoff run signoff/vertex_finder.toml --only lock,design,be
 
 run_step counters make check-counters
 run_step counters-fails make check-counters-fails
+run_step status-reset make check-status-reset
+run_step status-reset-fails make check-status-reset-fails
 
 run_step flow make ci-flow
 run_step early signoff run signoff/vertex_finder.toml --early build/vertex_finder/3_1_placed.odb \

@@ -31,6 +31,7 @@ run_step power-sources make check-power-sources
 run_step floorplan make check-floorplan CHECK_DB=$base/6_final.odb
 run_step own-fails make check-own-fails
 run_step counters make check-counters
+run_step status-reset make check-status-reset
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -96,6 +96,15 @@ reason = "no register field holds bit 31: the highest written bit is bit 30, the
 top = "vote_swap_tb"
 files = ["tb/vote_swap_tb.sv"]
 
+# STATUS AFTER BOTH RESETS
+# The design's bench with a case of its own, since the design's twelve runs
+# are all taken: an APB reset and then a core reset, with no event between,
+# must leave EVENTS, DROPPED and SPLIT at 0. It reads the ports alone.
+[[extra_bench]]
+top = "vertex_finder_tb"
+files = ["tb/vertex_finder_tb.sv"]
+plusargs = ["+test=reset_status"]
+
 # RELEASE 1.2 GOALS
 # Power on the workload bench at TT, with each register-file port clocked
 # only in the cycles that use it (specification, Power). The cycle counts

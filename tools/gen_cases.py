@@ -169,6 +169,14 @@ def seven_per_row_event(dice):
     return interleave(slots), first
 
 
+def crowded_event(dice):
+    """300 tracks in lockstep order: clusters of 80 and 70 tracks first, and the last 44 dropped."""
+    crowded = cluster(dice, 80, 150, 10) + cluster(dice, 70, 60, 6)
+    dice.shuffle(crowded)
+    tail = cluster(dice, 100, 200, 4) + cluster(dice, 50, 30, 12)
+    return interleave(crowded + tail)
+
+
 # CASE BUILDER
 
 class Case:
@@ -752,6 +760,7 @@ def case_reset_core():
 RACE_HOLD = 100             # core cycles, about 12 pclk cycles
 CLOCK_STOP = 1200           # core cycles, about 140 pclk cycles
 ACCESS_HOLD = 400           # core cycles, about 16 APB accesses
+STATUS_GAP = 450            # core cycles, about 53 pclk cycles, for a status transfer to cross
 
 
 # APB RESET
@@ -808,10 +817,7 @@ def case_reset_apb():
     case.configure(beam_x=beam[0], beam_y=beam[1], d0_max=250, seed_threshold=300,
                    prior_weight=40, half_width=5, class_weight=(2, 3, 1))
     committed = case.event(*probe).words
-    crowded = cluster(case.dice, 80, 150, 10) + cluster(case.dice, 70, 60, 6)
-    case.dice.shuffle(crowded)
-    tail = cluster(case.dice, 100, 200, 4) + cluster(case.dice, 50, 30, 12)
-    result = case.event(*interleave(crowded + tail), lockstep=True)
+    result = case.event(*crowded_event(case.dice), lockstep=True)
     check(result.dropped == 44 and result.split > 0, "drop and split ahead of the APB reset")
     case.wait()
     for address in (vm.REG_EVENTS, vm.REG_DROPPED, vm.REG_SPLIT):
@@ -820,7 +826,7 @@ def case_reset_apb():
 
     # The gap is long enough for a stray status transfer to bring back the old counts.
     case.apb_reset(4)
-    case.idle(450)
+    case.idle(STATUS_GAP)
     for address in (vm.REG_EVENTS, vm.REG_DROPPED, vm.REG_SPLIT, vm.REG_COMMIT, vm.REG_D0_MAX,
                     vm.REG_BEAM_SPOT, vm.REG_PRIOR, vm.REG_SEED, vm.REG_WINDOW,
                     vm.REG_CLASS_WEIGHT):
@@ -852,6 +858,45 @@ def case_reset_apb():
     check(case.event(*probe).words != committed, "reset values after the APB reset")
     case.wait()
     case.read(vm.REG_EVENTS)
+    return case
+
+
+# STATUS AFTER BOTH RESETS
+# Runs as an extra bench of its own, since the design's twelve runs are all taken.
+
+def case_reset_status():
+    case = Case("reset_status", 1013)
+    beam = (-30, 25)
+    case.configure(beam_x=beam[0], beam_y=beam[1], d0_max=250, seed_threshold=300,
+                   prior_weight=40)
+
+    case.comment("an event with drops and splits, so that all three counters are above 0")
+    result = case.event(*crowded_event(case.dice), lockstep=True)
+    check(result.dropped > 0 and result.split > 0, "drop and split ahead of the resets")
+    case.wait()
+    for address in (vm.REG_EVENTS, vm.REG_DROPPED, vm.REG_SPLIT):
+        case.read(address)
+        check(case.block.apb_read(address)[0] > 0, "counter set ahead of the resets")
+
+    # The core still holds the counts of its last transfer, and the APB reset clears the
+    # copies. No transfer may start without an event, so the copies must still read 0 after a
+    # core reset and a gap long enough for a transfer to cross.
+    case.comment("APB reset with the block idle, then a core reset with no event between")
+    case.apb_reset(4)
+    case.idle(STATUS_GAP)
+    for address in (vm.REG_EVENTS, vm.REG_DROPPED, vm.REG_SPLIT):
+        case.read(address)
+    case.core_reset(*physics_event(case.dice, beam, 60), offered=0, hold=3)
+    case.idle(STATUS_GAP)
+    for address in (vm.REG_EVENTS, vm.REG_DROPPED, vm.REG_SPLIT):
+        case.read(address)
+        check(case.block.apb_read(address)[0] == 0, "copy cleared by the APB reset")
+
+    case.comment("the counters restart with the next event")
+    case.event(*physics_event(case.dice, beam, 150, vertices=5))
+    case.wait()
+    for address in (vm.REG_EVENTS, vm.REG_DROPPED, vm.REG_SPLIT):
+        case.read(address)
     return case
 
 
@@ -1113,8 +1158,9 @@ def case_z_binning():
 
 
 CASES = [case_workload, case_worst_loop, case_vote_hazards, case_stale_slots,
-         case_config_changes, case_reset_core, case_reset_apb, case_backpressure,
-         case_edge_events, case_split_vertex, case_window_edges, case_z_binning]
+         case_config_changes, case_reset_core, case_reset_apb, case_reset_status,
+         case_backpressure, case_edge_events, case_split_vertex, case_window_edges,
+         case_z_binning]
 
 
 def build(verbose):
