@@ -295,6 +295,12 @@ bin where a case needs exact control. The review findings are named by their id 
      - R5, R6, R7, core reset during an APB reset
      - 14
      - 84
+   * - ``reset_status`` (extra bench)
+     - an event with drops and a split, then an APB reset and a core reset with no event between,
+       after which ``EVENTS``, ``DROPPED`` and ``SPLIT`` must read 0; then one more event (Resets)
+     - core reset after an APB reset, no status transfer without an event
+     - 2
+     - 12
    * - ``backpressure``
      - eight events, one empty and one worst case, with ``vertex_ready`` low in 60% of cycles.
        Then, each time after a drain, ``vertex_ready`` is held low for 500 cycles across a two-vertex
@@ -344,7 +350,8 @@ Runs that print ``iteration_cycles`` (``workload`` and ``worst_loop``) keep ``ve
 With the port always ready, a vertex word leaves when the removal of the next vertex starts, so the
 gap between two words of one event is one iteration. A run fails when such a gap exceeds the fixed
 limit of 120 cycles in the specification's cycle budget.
-By the generator's estimate the twelve runs take about 79,000 core cycles together. ``reset_core``
+By the generator's estimate the twelve runs take about 79,000 core cycles together, and the extra
+bench's case ``reset_status`` about 3,300. ``reset_core``
 takes about 15,600, ``reset_apb``, ``vote_hazards``, ``workload`` and ``config_changes`` take 8,000
 to 12,500 each, and every other run 1,500 to 6,000.
 
@@ -447,6 +454,28 @@ core reset that came while ``apb_pclk`` was stopped, before the clock runs again
      - ``reset_core``
      - seven reads and writes, with a write of 1 to ``COMMIT``, all complete while ``rst_n`` is low.
        Read-back after the reset and the next event show that the writes took effect
+   * - ``rst_n`` after ``apb_presetn``, no event between
+     - ``reset_status``
+     - an event with drops and a split sets all three counters above 0, and an APB reset with the
+       block idle clears their copies, while the core still holds the counts of its last transfer.
+       A core reset follows with no event between. After a gap of 450 core cycles ``EVENTS``,
+       ``DROPPED`` and ``SPLIT`` must still read 0, since no transfer may start without an event.
+       The next event makes them count from 0 again
+
+The top-level testbench and its twelve cases are those of release 1.1, and twelve runs are the most
+that the sign-off takes, so ``reset_status`` is a case of the same testbench that runs as an extra
+bench, with ``+test=reset_status``:
+
+- The sign-off configuration lists it as an extra bench, so it runs in the sign-off's coverage and
+  mutant checks, which fail when any run fails with no mutant on. At a release (``--release``) those
+  checks count the design's own runs alone.
+- ``make check-status-reset`` runs it on ``rtl/`` with Verilator. ``make check-status-reset-fails``
+  runs it on a copy of the RTL whose core reset sets the status request instead of clearing it
+  (``tests/cases/status_request_set_in_reset.patch``). It must fail there on a read of ``EVENTS``,
+  ``DROPPED`` or ``SPLIT``: the request brings the held counts across after the core reset. CI runs
+  both, and ``make signoff`` runs the first.
+- In run 031 the RTL passed, and the patched RTL failed on all three reads. The committed cases of
+  the design's twelve runs passed the patched RTL.
 
 Unit benches
 ============
@@ -457,7 +486,7 @@ from the reference model (``fit_solver/run_fit_solver.py``), the APB registers a
 crossings with a stub core (``make -C tests/unit/apb``), and the clock-gated register-file wrappers
 (``macro_gate/run.sh``). ``make unit`` runs all five, each into its own log in ``build/unit``, and
 fails if any of them fails. It also runs ``macro_gate/fails.sh``, which must see the gate bench fail on
-each of its cases. CI runs it as the step ``unit``. Sign-off judges only the top-level testbench.
+each of its cases. CI runs it as the step ``unit``. The sign-off does not run the unit benches.
 
 Release 1.1
 ===========

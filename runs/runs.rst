@@ -259,3 +259,11 @@ register files. Routing overflow and DRC come with the routing stages.
      - 
      - 
      - 
+   * - 031 status copies after both resets
+     - RTL only: the case ``reset_status`` on the RTL and with the status request set in a core reset; the CI function step; no synthesis or layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

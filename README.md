@@ -160,15 +160,21 @@ Closed:
   clone, `make signoff` and `signoff run --release`, all SIGNOFF PASS
 - specification, interface description, design review (rows R1 to R33), verification plan and
   integration notes in `doc/`
-- bit-exact reference model, generated bench cases, twelve bench runs, coverage and mutant bars; unit
-  benches (`make unit`)
+- bit-exact reference model, generated bench cases, twelve bench runs and two extra benches
+  (`tb/vote_swap_tb.sv`, and the top-level testbench with the case `reset_status`), coverage and
+  mutant bars; unit benches (`make unit`)
+- the counter copies after an APB reset and then a core reset with no event between: they must
+  stay 0 (case `reset_status`, `make check-status-reset`). With the status request set instead of
+  cleared in a core reset, which the twelve runs passed, the case fails (`make
+  check-status-reset-fails`, run 031)
 - constraints for both modes with written reasons; the M7 stack; the fixed outline held by the
   floorplan check; power grid fed at the strap ends; scan replacement, stitching by location and again
   by clock leaf after the tree
 - hand-off views with a read-back check, and the project's own checks on the final database: scan
   shift through all nine chains, four-state reset, SLVT share, clock skew on the extracted wires,
   target figures, power by unit and kind, floorplan, feed points, no shape above M7, views, the
-  counter bench; each seen to fail on a bad input (`make check-own-fails`, `make ci-flow`)
+  counter bench and the case `reset_status`; each seen to fail on a bad input (`make
+  check-own-fails`, `make ci-flow`, `make check-counters-fails`, `make check-status-reset-fails`)
 
 Open:
 
@@ -226,6 +232,7 @@ its Python module in `$PYTHON_EXE`, Python 3, GNU make and tclsh.
 | `make report-clock-tree` | clock arrivals by unit, tree and leaf, the tree cells to the earliest and latest register, the register files' hook-ups, clock-pin slew, and hold need by launching and capturing tree (`CLOCK_DB`, and `SPEF_SLOW`, `SPEF_FAST` for extracted wires) |
 | `make report-cells` | cells of the final database by unit and kind |
 | `make check-counters` | the counter bench on `rtl/` (`make check-counters-fails` must see it fail on the wrapping counters) |
+| `make check-status-reset` | the top-level testbench with the case `reset_status` on `rtl/` (`make check-status-reset-fails` must see it fail with the status request set in a core reset) |
 | `make unit` | the unit benches of the APB block, front end, loop, fit lane and solver, and the gated register-file wrappers |
 | `make eco-route` and the other `eco-*` targets | an ECO on a routed release, with `ECO_PATCHES`, `ECO_NAME`, `ECO_BASE` and `ECO_UNROUTE` (integration notes, ECOs) |
 | `make images`, `make image-spares` | the pictures in `runs/img/` |
