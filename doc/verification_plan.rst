@@ -350,10 +350,10 @@ Runs that print ``iteration_cycles`` (``workload`` and ``worst_loop``) keep ``ve
 With the port always ready, a vertex word leaves when the removal of the next vertex starts, so the
 gap between two words of one event is one iteration. A run fails when such a gap exceeds the fixed
 limit of 120 cycles in the specification's cycle budget.
-By the generator's estimate the twelve runs take about 79,000 core cycles together, and the extra
-bench's case ``reset_status`` about 3,300. ``reset_core``
+By the generator's estimate the twelve runs take about 79,000 core cycles together. ``reset_core``
 takes about 15,600, ``reset_apb``, ``vote_hazards``, ``workload`` and ``config_changes`` take 8,000
-to 12,500 each, and every other run 1,500 to 6,000.
+to 12,500 each, and every other run 1,500 to 6,000. The extra bench's case ``reset_status`` takes
+about 3,300.
 
 Stream B holds
 ==============

@@ -46,13 +46,13 @@ Result
    * - 3
      - lock, design, bench, coverage and mutants passed. Coverage 99.6% of lines and 99.1% of
        branches. Mutants 30 of 30, and 16 of 20 of the control draw (15 of 20 by the design's own
-       runs). The survivors are the four listed in the verification plan. These figures are those
+       runs). The survivors are the four listed in the verification plan. These figures equal those
        of run 027. The step took 4 min 13 s
    * - 4
      - coverage and mutants both failed: ``reset_status`` does not pass with no mutant on
    * - 5
      - the target failed: ``the bench passed the patched RTL``
 
-With the patch, the status request is high from the first core clock edge of the reset. The APB side
+With the patch, the status request is high from the first core clock edge in the reset. The APB side
 then takes the status data, which no reset touches and which still holds the counts of the event
 before the APB reset. So the copies read 1, 44 and 3 until the next event.
