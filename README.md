@@ -221,7 +221,7 @@ its Python module in `$PYTHON_EXE`, Python 3, GNU make and tclsh.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (9 steps passed in 27 min from a clean clone of `5894a5e` with an empty HOME): model checks, generated files, `signoff run --only lock,design,bench,coverage,mutants`, the counter bench and its failing case, the flow through placement with the floorplan check and its negative cases, `signoff run --early` on the placed database, and the unit benches |
+| `bash .ci/run` | the test command (11 steps passed in 12 min from a clean clone of `fb61437` with an empty HOME): model checks, generated files, `signoff run --only lock,design,bench,coverage,mutants`, the counter bench and its failing case, the case `reset_status` and its failing case, the flow through placement with the floorplan check and its negative cases, `signoff run --early` on the placed database, and the unit benches |
 | `make place` | synthesis, floorplan, power grid, scan replacement, placement with the spare groups, and repair |
 | `make final` | clock tree (branch fanout bound, spare flops hung after it, trees aligned, the chains stitched again by leaf and the register files' clock gates hung on the tree), global and detailed route, threshold swaps, hold closing, fill and GDS |
 | `make views` | GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, SDC of both modes, the stack script and the manifest |
